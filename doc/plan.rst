@@ -1,0 +1,322 @@
+Pattern match engine: design plan
+=================================
+
+The pattern match engine (PME) scans flow chunks for many strings at once, at 16 bytes per cycle and 1.1 GHz (140.8 Gb/s), so
+three instances cover 400 Gb/s. Each byte is mapped to one of 32 classes and stepped through a 128-state head DFA. A head hit
+starts a body walk, which compares the bytes after the hit with path-compressed trie nodes held in eight shared banks. The block
+is built in ASAP7 as two levels: ``pme_part``, a match partition hardened once and placed four times, and ``pme_top``, which holds
+the partitions, the banks, the crossbars, the stream dispatcher, the match merge, the register port, the test access port and the
+top memory BIST. What is seen at the ports and registers is given in ``doc/interface.rst``.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Count
+     - Function
+   * - Stream input
+     - ``pme_stream_in``
+     - top
+     - 1
+     - Input FIFO of 4 beats at the west edge, byte, chunk and beat credits, beat routing by ``tdest``
+   * - Partition input
+     - ``pme_part_input``
+     - part
+     - 1 per part
+     - Beat buffer of 4, window writes, write positions and chunk events
+   * - Stream window
+     - ``pme_stream_window``
+     - part
+     - 1 per part
+     - 1 KB window macro, a 256-byte ring per engine; read arbiter for the heads and walkers
+   * - Head engine
+     - ``pme_head_engine``
+     - part
+     - 4 per part
+     - Byte prefetch, class map, head DFA, chunk slots, end records, match attribution, credits
+   * - Hit pool
+     - ``pme_hit_queue``
+     - part
+     - 4 per part
+     - ``HIT_QUEUE_DEPTH`` walk entries (8; 4 to 16 accepted)
+   * - Body walker
+     - ``pme_body_walker``
+     - part
+     - 2 per part
+     - Runs one walk entry at a time: node fetch, byte compare, branch, match report
+   * - Match collect
+     - ``pme_part_match``
+     - part
+     - 1 per part
+     - Round-robin merge of the four engines' record streams, credit output to the top
+   * - Register decode
+     - ``pme_part_csr``, ``pme_csr``
+     - both
+     - 1 per level
+     - Address decode, row staging, status
+   * - Node crossbar
+     - ``pme_node_xbar``
+     - top
+     - 1
+     - 8x8 request crossbar with a round-robin arbiter per bank, 128-bit return crossbar
+   * - Body bank
+     - ``pme_body_bank``
+     - top
+     - 8
+     - One 256x256 macro, two nodes per row
+   * - Match merge
+     - ``pme_match_merge``
+     - top
+     - 1
+     - Round-robin merge of the four partitions onto the 64-bit output
+   * - Register bridge
+     - ``pme_reg_bridge``
+     - top
+     - 1
+     - Request/acknowledge port on ``reg_clk``, four-phase handshake into the core domain
+   * - Test access port
+     - ``pme_tap``
+     - top
+     - 1
+     - IEEE 1149.1 TAP on ``tck``: BYPASS, IDCODE, BIST request and status
+   * - Memory BIST
+     - ``pme_mbist``, ``pme_mbist_march``
+     - both
+     - 1 per level, 1 per macro
+     - March C- over every macro of its level at the core clock
+
+Wrappers: ``pme_sram_tt`` (``fakeram_256x128``), ``pme_sram_cm`` (``fakeram7_64x21``), ``pme_sram_window``
+(``fakeregfile_128x64``), ``pme_sram_bank`` (``fakeram7_256x256``), ``pme_clock_gate`` (``ICGx1_ASAP7_75t_R``), ``pme_sync``
+(two-flop synchronizer) and ``pme_reset_sync``. Each SRAM wrapper holds the BIST mux, its own ``pme_mbist_march`` and the enable
+logic, so a macro is enabled only in a cycle in which it is read or written.
+
+Stream input and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input FIFO registers every beat at the west edge. ``s_axis_tready`` comes from a flop and is high while the FIFO has room for
+the beat that may arrive in the next cycle, gated by the asynchronously asserted core reset. The dispatcher sends the head beat
+to partition ``tdest[3:2]``, engine ``tdest[1:0]``, when three credits allow it: the partition's beat credit (4 beat buffers),
+the engine's byte credit (the bytes of the beat, out of 256) and, on the first beat of a chunk, the engine's chunk credit (4
+slots). Partitions return beat credits as their beat buffer drains, byte credits as each ring's low-water mark advances, and
+chunk credits as end records free slots. The dispatcher sends one beat per cycle when credits allow.
+
+Partition input and stream window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The beat buffer holds four beats. The writer takes one beat at a time and writes its bytes into the engine's ring, starting at
+the engine's write position ``wr``, with the macro's bit mask: two words when ``wr`` is a multiple of 8, three otherwise. Ring
+byte ``q`` of engine ``e`` lies in word ``32e + q[7:3]``, lane ``q[2:0]``. ``wr`` advances by the byte count after the last word
+of the beat is written, so a byte below ``wr`` is always readable. A first beat opens a chunk slot with its tag and start
+position; a last beat gives the slot its end position and the continue flag. Positions are 16-bit counts modulo 65,536 that
+never reset between flows; all live positions of an engine lie within 512 of each other, so comparisons use the sign of the
+16-bit difference.
+
+The window macro has one write port and one read port. Its read port serves one 64-bit word a cycle. Head prefetches have
+priority over walkers; among heads, and between the two walkers, the order is round robin. Read data returns in the next cycle
+with the requester's number.
+
+Head engine
+~~~~~~~~~~~
+
+The head steps one byte per cycle while bytes are present and its pool has room. It keeps two ring words in a prefetch buffer
+and requests the next word as soon as one is used up, so it never waits for a word while bytes are present. The class map is
+read one cycle ahead of the step. Its 21-bit word holds four classes (address ``byte[7:2]``, field ``byte[1:0]``).
+
+The step loop is a single cycle: the transition table's input register, the read, a 16:1 select by the registered
+``class[3:0]``, the start and stall muxes, and back to ``addr_in`` as ``{next, class[4]}`` of the following byte. A flop copy of
+the state and of the pending class serves resume after a stall, status and scan. A cycle in which the table is not read (no
+byte, a register access, a full pool) costs at most two cycles when stepping resumes, because the macro's output is not held.
+
+A set hit flag pushes a walk entry with the hit position ``h``, the root node ``root_base + next`` and the limit ``h + 240``
+into the engine's pool. When the head steps the last byte ``E`` of a chunk without the continue flag, every entry in the pool
+takes ``min(limit, E)`` as its limit, and the next byte starts in state 0.
+
+The chunk slots (4) hold the tag, start and end positions, whether the end is known, the continue flag, the match count and
+the cut bit. The oldest open chunk, with last byte ``E``, is closed with its end record when its end is known, the head has
+stepped byte ``E`` and every pool entry has ``end_min > E`` (below). Its slot is then freed and a chunk credit returned.
+
+A walker reports a match with the engine, the byte ``m`` and the rule. The engine looks up the open slot that holds ``m``,
+builds the record with its tag and offset, and counts it. Each engine sends its records in order through one output register,
+so a chunk's matches always precede its end record.
+
+The ring's low-water mark is the smallest of the head's position and the node-start positions ``p`` of the pool entries. Byte
+credits are returned as it advances.
+
+Hit pool
+~~~~~~~~
+
+An entry holds the node, the position ``p`` at which the node's visit starts, a phase (path, or branch with the path done),
+the first byte ``need`` that the walk waits for, ``end_min`` (the earliest byte at which a further match can end), the limit,
+and valid and busy bits. A new entry has ``p = h + 1``, phase path, ``need = h + 1`` and ``end_min = h``. An entry is runnable
+when it is not busy and either ``need > limit`` (it will end at once), or ``need`` is present and either the nine bytes from
+``p`` are present or the head has stepped every byte present. A walker takes a runnable entry, marks it busy and returns it
+either freed or suspended with new node, ``p``, phase, ``need`` and ``end_min``. The cut rule of ``doc/interface.rst`` frees
+every entry at once.
+
+Body walker
+~~~~~~~~~~~
+
+A walk visit reads the ring words that hold bytes ``p`` to ``p + 8`` (at most two, fewer when the walker already holds them),
+requests the node, and compares when both are back. Only bytes below the write position sampled before the word read count as
+present. A path node compares its path bytes, reports a match when they all match (the match ends at or before the limit),
+then goes on in branch phase at ``p + len``. If a byte needed is absent and not beyond the limit, the walk suspends: in path
+phase with ``need`` at the first absent byte and ``end_min = need``, and in branch phase with ``need = end_min = p``. A resumed
+entry fetches its node again and starts in its phase, so no match is reported twice. A walk ends on a mismatch, on no branch,
+on address 0, or at the limit.
+
+Node crossbar and banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Node address bits ``[2:0]`` select the bank, ``[10:3]`` the row and ``[11]`` the half, which spreads successive nodes over
+the banks. A walker has at most one request outstanding. The request crosses to the top in one cycle and waits in the top's
+request register until its bank grants it. Each bank grants one request a cycle in round-robin order, after a register access,
+which has priority. The read data are half-selected, muxed to the requesting walker and captured at the partition edge. Without
+contention the request leaves the walker's output flop in cycle 1, is registered at the top at the end of cycle 1, is granted
+and read in cycle 2, and in cycle 3 the read data are half-selected, muxed and captured at the partition's input flops. The
+walker compares in cycle 5, against the specification's limit of 7, which leaves 2 cycles for repeater flops that the floorplan
+may need. The walker accepts a response at any later cycle.
+
+Records
+~~~~~~~
+
+The partition sends records to the merge against credits (a 2-entry buffer per partition at the top). The merge serves the
+partitions in round-robin order into a two-entry output buffer whose ``m_match_valid`` comes from a flop. The top writes the
+partition number into record bits [61:60]; the partition writes the engine number into bits [59:58].
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The port side holds the access, raises a request level toward the core and waits; the core side, seeing the synchronized
+level, performs the access on the ``cfg`` bus, holds the answer and raises an acknowledge level; the port side captures the
+answer (a qualified crossing, since the answer is stable while the acknowledge is high), pulses ``reg_ack`` and lowers its
+request; the core side then lowers its acknowledge. The port side starts a new access only when the synchronized acknowledge is
+low, so after a reset of either side both return to idle before the next access. A core reset during an access can make the
+core side perform it again when it leaves reset, which is harmless because writes are idempotent.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - SDC clock
+     - ``func``
+     - ``bist``
+     - ``shift``
+     - Reset port
+   * - ``clk``
+     - ``core_clk``
+     - 0.909 ns
+     - 0.909 ns
+     - 10 ns
+     - ``rst_n``
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 5 ns
+     - 5 ns
+     - 10 ns
+     - ``reg_rst_n``
+   * - ``tck``
+     - ``tck``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - ``trst_n``
+
+The three clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for hold. Each reset synchronizer asserts
+asynchronously and releases through two stages; in test mode it is bypassed, so scan controls the reset. Flops behind it have
+synchronous resets, because the kit's scan flops have no reset pin. Every clock gate opens while its level's reset is
+asserted, so gated flops see the reset. The TAP's flops are reset directly by ``trst_n`` and are not scanned. The top
+distributes the core reset to the partitions through a flop; a partition holds its functional logic in reset while ``rst_n`` is
+low or ``bist_en`` is high, and its BIST logic only while ``rst_n`` is low.
+
+The modes are ``func``, ``shift`` and ``bist``. Scan capture runs at the functional clock and is timed by ``func``. ``bist``
+holds the BIST select (``bist_en`` at each partition) at 1 by case analysis. Crossings are the register bridge's request and
+acknowledge levels with the held access and answer, the BIST request from ``tck`` into the core, the BIST status from the core
+into ``tck``, and the reset inputs.
+
+Test and power features
+-----------------------
+
+Full scan covers every flop in the ``core_clk`` and ``reg_clk`` domains except the reset synchronizers. The flow swaps flops
+for ``SDFH`` scan flops after the floorplan and stitches chains by location after global placement. A chain stays in one clock
+domain and never ends on a synchronizer's first stage. Each partition has four chains and the top four (three ``core_clk``
+chains and one ``reg_clk`` chain), with at most 1,500 flops a chain.
+
+Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``pme_clock_gate``, with the test enable tied to ``scan_en``. There is one gate for
+each engine, pool, walker, bank and top unit, and synthesis adds gates for register groups with a common enable. At least 90% of
+flops are behind a gate. Idle engines and walkers stop their clocks and their macros.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle, about 520 x 260 um, with data flowing west to east. The four partitions stand in the corners,
+two at each end, with a 12 um channel between the northern and southern partition of each pair. The southwest partition is
+placed R0, northwest MX, southeast MY and northeast R180, so one abstract serves all four and every partition's signal pins face
+the centre region. The centre holds the eight banks in a north row and a south row of four, with pin edges facing a shared logic
+column, and the crossbar, dispatcher, merge and register logic in the band between the rows. Stream pins sit on the west edge at
+the mouth of the west channel and match pins on the east edge at the mouth of the east channel. Register and test pins sit on the
+south edge of the centre region. The clock enters at the southwest corner and is carried on M6 and M7 to a tap point at the die
+centre, from which equal branches feed the four partition clock pins and the centre logic.
+
+In a partition, the four transition tables stand along the outer edges with their pin edges facing their engines, since the
+step loop runs from ``rd_out`` to ``addr_in``. Each class map sits beside its engine, and the window macro beside the walkers near
+the centre-facing edge. Partitions route M1 to M6 and bring VDD and VSS out on M6. The top routes signals to M7; M7 straps join
+the partitions' M6 pins, and M8 and M9 carry power from the bump array. The bumps form one array at a 50 um pitch, with VDD and VSS alternating in a checkerboard, so that bumps of one rail stand 71 um apart on the diagonals and 100 um apart along a row, and the drop is analysed with the bumps that the package really provides.
+
+.. list-table:: First estimate
+   :header-rows: 1
+
+   * -
+     - Partition
+     - Top
+   * - Cells
+     - 24,000
+     - 17,000 own
+   * - Cell area after scan, hold repair and taps
+     - about 4,200 um2
+     - about 3,100 um2
+   * - Macros
+     - 6,146 um2
+     - 22,344 um2
+   * - Outline
+     - about 156 x 124 um at 54%
+     - about 520 x 260 um
+
+Budgets
+-------
+
+Step loop at SS: macro clock to output 218 ps plus 10% (240 ps), select and muxes about 80 ps, wire about 40 ps, setup 50 ps
+plus 10% (55 ps) and uncertainty 27 ps give about 440 ps of the 909 ps period.
+
+Node return: bank read 240 ps, half select and crossbar mux about 100 ps, wire to the partition edge about 60 ps, within one
+cycle.
+
+Throughput: each engine receives one beat every 16 cycles and steps one byte a cycle, so a head has no spare rate. It
+recovers from a stall only by running from a backlog in its ring, and its stalls must stay rare: the prefetch never waits while
+bytes are present, and a resume costs at most two cycles. Each partition receives one hit per 16 cycles at the sustained rate
+(one per 64 bytes per engine), so each walker must finish a walk in 32 cycles. Three node visits at 5 to 7 cycles and a compare
+cycle each take 18 to 24 cycles. A walk starts as soon as the nine bytes of its first visit are present, rather than waiting
+for 240 bytes, so its bytes hold the ring for only a few beats and the ring never blocks admission at the sustained rate. The
+window read port carries 0.5 reads a cycle for the heads and about 0.3 for the walkers.
+
+Progress: an entry whose bytes are present is always runnable, and a walk waits only for bytes within its limit (at most
+``h + 241``, with ``h`` below the head's position). A beat therefore always fits in the ring while the head waits on a full
+pool, because the ring admits bytes up to the low-water mark plus 256. The only circular wait left is a full pool, a head
+waiting to add a hit, and four used chunk slots whose newest chunk has ended, which the cut rule breaks.
+
+Clock: insertion delay at most 595 ps from the entry point, shared as at most 300 ps to a partition pin and at most 260 ps from
+the pin to a sink, with 35 ps in reserve. Skew at most 100 ps over all core-clock sinks of both levels, measured flat.
+
+IR drop: the specification allows 3% at 1.25 times full-load power, which is 2.4% at full load, shared as 0.4% inside a
+partition (from its M6 pins) and 2.0% at the top (from the bumps to the partition pins and the top cells). Power and drop are
+measured at SS.
+
+Power: idle is no traffic with clocks running, and its standard-cell power must be at most 15% of full-load power. Quarter rate
+is one beat per engine every 64 cycles, and its total power must be at most 40% of full load.
