@@ -124,9 +124,9 @@ Ports
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20, 20
+     - 36, 36
      -
-     - Scan chains. Chain 4p+c is chain c of partition p; chains 16 to 18 are top ``clk`` chains and chain 19 the ``reg_clk`` chain
+     - Scan chains. Chain 8p+c is chain c of partition p; chains 32 to 34 are top ``clk`` chains and chain 35 the ``reg_clk`` chain
 
 Chunks and flows
 ----------------
@@ -169,7 +169,8 @@ Each node visit does the following.
 
 A rule that is a prefix of two longer rules is held by a path node whose match flag is set, whose branch byte leads to one
 continuation and whose link leads to a branch node for the others. The table loader must keep every walk within 240 bytes of its
-hit; the engine enforces the limit in any case, so that a faulty table cannot stop the engine.
+hit; the engine enforces the limit in any case, and ends a walk after 63 node visits in a row that do not advance ``p``, so
+that a faulty table cannot stop the engine.
 
 Node formats
 ~~~~~~~~~~~~
@@ -254,11 +255,13 @@ records of one chunk come in any order, and records of different engines interle
 until no walk of the flow can still report a match that ends in the chunk. A walk that needs bytes of a later chunk therefore
 does not hold back the end record, and a match that crosses a boundary is reported with the later chunk.
 
-An engine has four chunk slots and a hit pool of ``HIT_QUEUE_DEPTH`` entries (8). If its pool is full, its head waits to add a
-hit, every walk in the pool waits for a byte that has not arrived, its four chunk slots are in use and its newest chunk has
-ended, then no byte can arrive. The engine then ends every walk in its pool without a further match, adds their number to its
-``WALKS_CUT`` register and sets the cut bit in the end record of its oldest open chunk. Flows of more than four short chunks
-with many overlapping hits are needed to reach this state.
+An engine has four chunk slots and a hit pool of ``HIT_QUEUE_DEPTH`` entries (4). It is stuck when its pool is full, its head
+waits to add a hit, every walk in the pool waits for a byte that has not arrived, and its oldest open chunk is not one that only
+waits for its end record to be sent. If it is stuck while its four chunk slots are in use and its newest chunk has ended, no
+byte can arrive. If it is stuck for 4,096 cycles in a row after its newest chunk has ended, the end record of a continued chunk
+would wait for traffic that may never come. In either case the engine ends every walk in its pool without a further match, adds
+their number to ``WALKS_CUT`` and sets the cut bit in the end record of its oldest open chunk. Only flows with more overlapping
+hits waiting for later bytes than the pool holds reach this state.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -272,7 +275,7 @@ Register port
 An access starts when ``reg_req`` is sampled high. The host holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until it
 samples ``reg_ack`` high, and then lowers ``reg_req`` for at least one cycle before the next access. ``reg_ack`` is high for one
 cycle. In that cycle ``reg_rdata`` holds the read data (0 after a write). Addresses are 32-bit word addresses. Unused addresses
-read as 0 and ignore writes.
+read as 0 and ignore writes, and register bits outside the listed fields read as 0.
 
 An access crosses into the core domain and back, so it takes several ``reg_clk`` cycles. Every write is idempotent and no read
 has a side effect, because an access that meets a core reset may be carried out twice (see Resets).
@@ -332,7 +335,7 @@ A table row is wider than a word, and the macros have no write mask, so rows are
 2 of a transition-table row, and words 0 to 6 of a bank row, go into the staging register of the partition or of the top. The
 last word (3, or 7) writes the whole row, made of the staged words and itself, into the row that the last word addresses. A bank
 row holds two nodes: node ``n`` lies in bank ``n[2:0]``, row ``n[10:3]``, in words 0 to 3 (node bits [127:0]) when ``n[11]`` is 0
-and in words 4 to 7 when it is 1. To change one node, write the whole row with both nodes. Class-map words are written directly.
+and in words 4 to 7 when it is 1. Word w of a row holds row bits [32w + 31:32w]. To change one node, write the whole row with both nodes. Class-map words are written directly.
 Reads return the stored contents of a table word, never the staging register. A write of a table or bank row, or of a class-map
 word, clears ``tables_invalid``. The staging registers and all table contents have no reset. ``ROOT_BASE`` has no reset either.
 Broadcast writes stage and write the same row in every engine.
@@ -388,7 +391,7 @@ Resets
      - Everything else
      - ``tdo`` 0
 
-Each reset may be applied alone, at any time. A core reset abandons the chunks in flight: the first beat to each engine after
+Each reset may be applied alone, at any time. After a core reset ``POSITION`` and ``ENGINE_STATUS`` read 0. A core reset abandons the chunks in flight: the first beat to each engine after
 it starts a chunk. No port accepts or offers a transfer while the logic behind it is in reset.
 
 Test access port and memory BIST
@@ -418,4 +421,4 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary sc
 Setting the BIST request to 1 holds the functional core in reset, sets ``tables_invalid`` and runs March C- (up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) over all 44 macros at the core clock. Done rises when every macro has finished, and
 failed is set if any read differed. The results stay until the next run or a core reset. The core stays in reset until the request is set back
-to 0. A run takes about 2,600 core cycles.
+to 0. The core is in reset within 64 core cycles of the Update-DR that sets the request. A run takes about 2,600 core cycles. Test-Logic-Reset, reached through ``trst_n`` or through ``tms``, sets the request to 0. During a run the core, ``SCRATCH`` included, is in reset and register accesses wait, so the run is followed through ``MBIST_STATUS``; the results can be read in ``STATUS`` once the request is 0.

@@ -43,7 +43,7 @@ Data flow
      - ``pme_hit_queue``
      - part
      - 4 per part
-     - ``HIT_QUEUE_DEPTH`` walk entries (8; 4 to 16 accepted)
+     - ``HIT_QUEUE_DEPTH`` walk entries (4, set from the first synthesis; 4 to 16 accepted)
    * - Body walker
      - ``pme_body_walker``
      - part
@@ -133,8 +133,10 @@ the state and of the pending class serves resume after a stall, status and scan.
 byte, a register access, a full pool) costs at most two cycles when stepping resumes, because the macro's output is not held.
 
 A set hit flag pushes a walk entry with the hit position ``h``, the root node ``root_base + next`` and the limit ``h + 240``
-into the engine's pool. When the head steps the last byte ``E`` of a chunk without the continue flag, every entry in the pool
-takes ``min(limit, E)`` as its limit, and the next byte starts in state 0.
+into the engine's pool. The last byte ``E`` of a chunk without the continue flag ends the flow. The bytes of the next flow can
+reach the ring long before the head steps ``E``, so the limit is clipped as soon as ``E`` is written: every entry in the pool,
+and every hit that the head steps later in that flow, takes ``min(limit, E)``, and a running walk clips its own copy. The byte
+after ``E`` starts in state 0.
 
 The chunk slots (4) hold the tag, start and end positions, whether the end is known, the continue flag, the match count and
 the cut bit. The oldest open chunk, with last byte ``E``, is closed with its end record when its end is known, the head has
@@ -144,8 +146,10 @@ A walker reports a match with the engine, the byte ``m`` and the rule. The engin
 builds the record with its tag and offset, and counts it. Each engine sends its records in order through one output register,
 so a chunk's matches always precede its end record.
 
-The ring's low-water mark is the smallest of the head's position and the node-start positions ``p`` of the pool entries. Byte
-credits are returned as it advances.
+The head reads the table only when its push buffer will be empty, so a hit that waits for room in the pool is one of the last
+two bytes stepped. The ring's low-water mark is therefore the smaller of the head's position less one and the node-start
+positions ``p`` of the pool entries. Byte credits are returned as it advances. Chunks are finished in order, and only unfinished
+chunks are searched when a match is attributed, so chunks longer than 32 KB never meet a wrapped position.
 
 Hit pool
 ~~~~~~~~
@@ -153,8 +157,9 @@ Hit pool
 An entry holds the node, the position ``p`` at which the node's visit starts, a phase (path, or branch with the path done),
 the first byte ``need`` that the walk waits for, ``end_min`` (the earliest byte at which a further match can end), the limit,
 and valid and busy bits. A new entry has ``p = h + 1``, phase path, ``need = h + 1`` and ``end_min = h``. An entry is runnable
-when it is not busy and either ``need > limit`` (it will end at once), or ``need`` is present and either the nine bytes from
-``p`` are present or the head has stepped every byte present. A walker takes a runnable entry, marks it busy and returns it
+when it is not busy and either ``need > limit`` (it can only finish on the bytes present), or ``need`` is present and the nine bytes from ``p`` are
+present, the head has stepped every byte present, or the pool is full. Without the last case a full pool, a waiting head and an
+entry with fewer than nine bytes left would wait for each other once no byte can arrive. A walker takes a runnable entry, marks it busy and returns it
 either freed or suspended with new node, ``p``, phase, ``need`` and ``end_min``. The cut rule of ``doc/interface.rst`` frees
 every entry at once.
 
@@ -167,7 +172,8 @@ present. A path node compares its path bytes, reports a match when they all matc
 then goes on in branch phase at ``p + len``. If a byte needed is absent and not beyond the limit, the walk suspends: in path
 phase with ``need`` at the first absent byte and ``end_min = need``, and in branch phase with ``need = end_min = p``. A resumed
 entry fetches its node again and starts in its phase, so no match is reported twice. A walk ends on a mismatch, on no branch,
-on address 0, or at the limit.
+on address 0, at the limit, or after 63 visits in a row that do not advance ``p``, so that looping links in a faulty table
+cannot hold a walker.
 
 Node crossbar and banks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,8 +252,9 @@ Test and power features
 
 Full scan covers every flop in the ``core_clk`` and ``reg_clk`` domains except the reset synchronizers. The flow swaps flops
 for ``SDFH`` scan flops after the floorplan and stitches chains by location after global placement. A chain stays in one clock
-domain and never ends on a synchronizer's first stage. Each partition has four chains and the top four (three ``core_clk``
-chains and one ``reg_clk`` chain), with at most 1,500 flops a chain.
+domain and never ends on a synchronizer's first stage. Each partition has eight chains and the top four (three ``core_clk``
+chains and one ``reg_clk`` chain), with at most 1,500 flops a chain. The first synthesis gave a partition 9,724 flops, more
+than four chains of 1,500 hold, so the partition has eight.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``pme_clock_gate``, with the test enable tied to ``scan_en``. There is one gate for
 each engine, pool, walker, bank and top unit, and synthesis adds gates for register groups with a common enable. At least 90% of
@@ -308,8 +315,11 @@ window read port carries 0.5 reads a cycle for the heads and about 0.3 for the w
 
 Progress: an entry whose bytes are present is always runnable, and a walk waits only for bytes within its limit (at most
 ``h + 241``, with ``h`` below the head's position). A beat therefore always fits in the ring while the head waits on a full
-pool, because the ring admits bytes up to the low-water mark plus 256. The only circular wait left is a full pool, a head
-waiting to add a hit, and four used chunk slots whose newest chunk has ended, which the cut rule breaks.
+pool, because the ring admits bytes up to the low-water mark plus 256. Two waits are left, and the cut rule breaks both: a full
+pool, a head waiting to add a hit and four used chunk slots whose newest chunk has ended, where no byte can arrive; and a full
+pool of walks waiting for the next chunk of a continued flow, whose end record would otherwise wait for traffic that may never
+come. The second is cut only after 4,096 cycles, so that a flow that keeps sending is never cut while its next beat is on its
+way, and back-pressure of up to that length cuts nothing.
 
 Clock: insertion delay at most 595 ps from the entry point, shared as at most 300 ps to a partition pin and at most 260 ps from
 the pin to a sink, with 35 ps in reserve. Skew at most 100 ps over all core-clock sinks of both levels, measured flat.

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, and a second time, on the same terms, once
+the first fixes were in. Each row gives a failing case, its severity, the fix now in ``doc/plan.rst`` and ``doc/interface.rst``
+(or the reason for none), and the bench run or flow run that covers it. Rows 13 to 18 come from the second review, rows 19
+to 22 were found while the interface was settled, and row 23 by a bench probe of the first RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A rule of 48 zero bytes meets 1,000 zero bytes. Every byte from 3 on hits, the queue fills and the engine stalls with
+       32 bytes stored; both walkers wait for a byte that only the stalled engine could admit, and its next beat blocks the input
+       for all 16 engines.
+     - high
+     - Beats enter the ring independently of the head; walks run on the bytes present and suspend.
+     - bench ``test=selfhit``
+   * - 2
+     - At one hit per 64 bytes with ``m_match_ready`` low for 300 cycles, writes pass the bytes that a queued walk still needs,
+       which then misses or invents a match.
+     - high
+     - A low-water mark per ring bounds admission to the mark plus 256 through byte credits; 16-bit positions.
+     - bench ``test=backpressure``
+   * - 3
+     - Loading node 2053 and then node 5 overwrites node 2053, because both share a row of a bank without a write mask.
+     - high
+     - The register port stages a whole 256-bit row and writes it on its eighth word.
+     - bench ``test=tables``
+   * - 4
+     - Three rules with the common head "cmd." need three children at one node.
+     - medium
+     - Branch node with five entries and a link to the next branch node.
+     - bench ``test=nodes``
+   * - 5
+     - Chunks that start fresh need an overlap, which doubles matches and costs line rate.
+     - medium
+     - ``s_axis_tuser[16]`` continues the flow: head state, positions and walks carry across the boundary.
+     - bench ``test=flows``
+   * - 6
+     - An engine idle in mid-chunk has its clock gate closed, so a synchronous core reset misses it and the next beat continues
+       the old chunk.
+     - high
+     - Every clock gate opens while its reset is asserted.
+     - bench ``test=resets``
+   * - 7
+     - With ``tck`` stopped a synchronous TAP reset does nothing; BIST started during traffic feeds test words to the engines.
+     - high
+     - ``trst_n`` resets the TAP asynchronously; BIST holds the core in reset and sets ``tables_invalid``.
+     - bench ``test=bist``, ``test=resets``
+   * - 8
+     - A core reset between the words of a table row clears the staging register; ``s_axis_tready`` from a synchronous-reset
+       flop accepts a beat into the reset.
+     - high
+     - Staging registers have no reset; port handshakes are gated by the asynchronously asserted reset.
+     - bench ``test=resets``
+   * - 9
+     - With alternating bumps each rail has half the bumps, and the top drop exceeds its share; power was planned at typical.
+     - high
+     - Drop and power at SS; 0.4% in the partition and 2.0% at the top. Row 18 replaces the bump plan.
+     - sign-off ``ir`` at both levels and the project's drop run at 1.25 times full load
+   * - 10
+     - The cell ceilings pass a partition three times the estimate.
+     - medium
+     - None: the ceiling guards against a runaway synthesis; the queue depth sets the count and the outline goal holds the area.
+     - synthesis record in ``runs/``
+   * - 11
+     - The outline was sized before scan and hold repair.
+     - medium
+     - Outline from the post-scan, post-hold area.
+     - floorplan check in CI
+   * - 12
+     - Budgets only in ``func`` and ``bist`` leave outputs without a budget in ``shift`` and test ports in every mode.
+     - medium
+     - Interface budgets in every mode; test ports 40% of their clock period.
+     - sign-off ``sdc`` in every mode
+   * - 13
+     - Waiting for 240 bytes after each hit fills the 256-byte ring, so at 16 engines the input stops about 20 cycles in 64.
+     - high
+     - A walk starts once the nine bytes of its first visit are present (or the head has stepped every byte present) and
+       suspends, freeing its walker, when it needs a byte that has not arrived.
+     - bench ``test=workload`` (throughput figure)
+   * - 14
+     - One-byte continued chunks: a hit waits for 240 chunks, and with bounded slots or beat credits admission stops for good.
+     - high
+     - Credits count bytes, not beats. Four chunk slots per engine; end records free them as soon as no walk can end a match in
+       the chunk. The remaining circular wait is broken by the cut rule (row 19).
+     - bench ``test=flows``
+   * - 15
+     - A match inside a continued chunk waits for bytes of a chunk that may never come, so the connection hangs.
+     - high
+     - Walks run on the bytes present; a chunk's end record waits only for walks that can still end a match in it.
+     - bench ``test=flows``
+   * - 16
+     - A hit near the end of chunk A ends its match in chunk B after B's end record was sent with no matches.
+     - high
+     - An end record waits until every walk of the flow has its earliest possible match end beyond the chunk.
+     - bench ``test=flows``
+   * - 17
+     - Rules "ab", "abX1" and "abY1" need a match flag and two continuations at one node.
+     - medium
+     - Path nodes get a 12-bit link to a branch node for the same next byte.
+     - bench ``test=nodes``
+   * - 18
+     - Separate 50 um grids per rail give twice the bumps of a 50 um array, so the drop passes on bumps that do not exist.
+     - high
+     - One 50 um array with VDD and VSS in a checkerboard; straps and drop analysis use those bumps.
+     - sign-off ``ir`` at the top (open until the top is routed)
+   * - 19
+     - A full pool stops the head inside chunk C0; every walk waits for a byte of chunk C4, which needs a slot that only C0's end
+       record can free.
+     - high
+     - Cut rule: the engine ends every walk in its pool, counts them and flags the oldest open chunk's end record.
+     - bench ``test=flows``
+   * - 20
+     - A walk suspended on the branch byte after its path matched would report the match again on resume.
+     - medium
+     - Entries keep a phase; a resumed entry in branch phase skips the path compare.
+     - bench ``test=flows``
+   * - 21
+     - A rule whose body is empty ends at the hit byte itself, which can be the last byte of a chunk whose end record has
+       already gone.
+     - medium
+     - A new entry's earliest match end is the hit byte.
+     - bench ``test=nodes``
+   * - 22
+     - Bytes of the next flow can reach the ring before the head steps the last byte of the current flow, so a walk taken
+       meanwhile could compare them.
+     - high
+     - Limits are clipped to the flow's last byte as soon as the last beat is written, and a running walk clips its own copy.
+     - bench ``test=flows``
+   * - 23
+     - A continued chunk ends with more overlapping hits waiting for later bytes than the pool holds (ten filler bytes, then
+       twelve hits, and no more traffic). The head stops before the chunk's last byte, so its end record never comes.
+     - high
+     - Timed cut: a pool stuck for 4,096 cycles after the newest chunk has ended is cut, and the end record is flagged.
+     - bench ``test=flows``
