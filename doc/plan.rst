@@ -159,7 +159,11 @@ the first byte ``need`` that the walk waits for, ``end_min`` (the earliest byte 
 and valid and busy bits. A new entry has ``p = h + 1``, phase path, ``need = h + 1`` and ``end_min = h``. An entry is runnable
 when it is not busy and either ``need > limit`` (it can only finish on the bytes present), or ``need`` is present and the nine bytes from ``p`` are
 present, the head has stepped every byte present, or the pool is full. Without the last case a full pool, a waiting head and an
-entry with fewer than nine bytes left would wait for each other once no byte can arrive. A walker takes a runnable entry, marks it busy and returns it
+entry with fewer than nine bytes left would wait for each other once no byte can arrive. An entry that has not been visited
+since its last suspension (``need`` after ``end_min``) is also runnable once the head has stepped every byte present, even
+with ``need`` absent, because a hit on the last byte of a continued chunk may still end an empty-body match on that byte. Its
+visit reports such a match and suspends again, or ends the walk. ``ENGINE_STATUS`` counts the entries in the pool, so a walk
+that ends without needing the absent byte is no longer counted. A walker takes a runnable entry, marks it busy and returns it
 either freed or suspended with new node, ``p``, phase, ``need`` and ``end_min``. The cut rule of ``doc/interface.rst`` frees
 every entry at once.
 

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module pme_head_engine_tb;
+module pme_head_engine_tb #(
+  parameter int POOL_DEPTH = 4
+);
 
   localparam int ENGINE = 1;
   localparam int MAX_CHUNKS = 64;
@@ -132,7 +134,7 @@ module pme_head_engine_tb;
     .head_state(head_state), .open_chunks(open_chunks), .walks_cut(walks_cut)
   );
 
-  pme_hit_queue #(.DEPTH(8)) u_pool (
+  pme_hit_queue #(.DEPTH(POOL_DEPTH)) u_pool (
     .clk(clk), .rst(rst), .scan_en(1'b0),
     .push_valid(push_valid), .push_h(push_h), .push_root(push_root), .push_limit(push_limit),
     .flow_end(flow_end), .flow_end_pos(flow_end_pos), .head_pos(head_pos), .wr_pos(wr_pos[ENGINE]),
@@ -178,9 +180,13 @@ module pme_head_engine_tb;
   int          ready_percent;
   logic        walkers_hold;
   logic        walkers_suspend;
+  logic        suspend_after_cut;
   int          walker_delay;
   int          cut_chunk;
   int          cuts_seen;
+  int          suspends_seen;
+  int          stuck_run;
+  logic        newest_ended;
 
   // expected hits, in step order
   logic [15:0] exp_h [$];
@@ -249,6 +255,23 @@ module pme_head_engine_tb;
       stream[16'(next_pos + i)] = 8'($urandom(seed_base + i) % 256);
     end
     next_pos = next_pos + length;
+    chunk_total = chunk_total + 1;
+    reference_chunk(c);
+  endtask
+
+  task automatic add_text_chunk(input string text, input logic cont);
+    int c;
+    c = chunk_total;
+    chunk_start[c] = next_pos;
+    chunk_length[c] = text.len();
+    chunk_cont[c] = cont;
+    chunk_tag[c] = 16'(16'hc000 + c);
+    chunk_matches[c] = 0;
+    chunk_ended[c] = 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      stream[16'(next_pos + i)] = text[i];
+    end
+    next_pos = next_pos + text.len();
     chunk_total = chunk_total + 1;
     reference_chunk(c);
   endtask
@@ -462,6 +485,7 @@ module pme_head_engine_tb;
   logic [3:0]  walker_idx [2];
   logic [15:0] walker_m [2];
   logic [11:0] walker_node [2];
+  logic        parked [16];
 
   always @(negedge clk) begin
     if (rst) begin
@@ -470,6 +494,9 @@ module pme_head_engine_tb;
       mrep_valid <= '0;
       walker_state[0] = 0;
       walker_state[1] = 0;
+      for (int i = 0; i < 16; i++) begin
+        parked[i] = 1'b0;
+      end
     end else begin
       logic       taken;
       logic [1:0] accepted;
@@ -513,6 +540,8 @@ module pme_head_engine_tb;
               ret_need[w] <= wr_pos[ENGINE] + 16'd100;
               ret_end_min[w] <= wr_pos[ENGINE] + 16'd100;
               walker_state[w] = 0;
+              parked[walker_idx[w]] = 1'b1;
+              suspends_seen++;
             end
           end
           default: begin
@@ -520,6 +549,11 @@ module pme_head_engine_tb;
         endcase
       end
       take <= 1'b0;
+      if (cut) begin
+        for (int i = 0; i < 16; i++) begin
+          parked[i] = 1'b0;
+        end
+      end
       if (!taken && runnable && !walkers_hold && ((walker_state[0] == 0) || (walker_state[1] == 0))) begin
         int w;
         int flow_last;
@@ -536,9 +570,13 @@ module pme_head_engine_tb;
           m = flow_last;
         end
         walker_m[w] = walkers_suspend ? take_p : 16'(m);
-        if (!walkers_suspend) begin
+        if (parked[take_idx] && !walkers_suspend) begin
+          // a parked walk waits beyond its limit once the flow ends: it ends without a match
+          walker_state[w] = 3;
+        end else if (!walkers_suspend) begin
           chunk_matches[chunk_of(m)]++;
         end
+        parked[take_idx] = 1'b0;
         if ((flow_last >= 0) && (take_limit != 16'(flow_last)) && (take_limit != 16'(take_p + 239))) begin
           $error("take p=%0d limit=%0d, flow end %0d", take_p, take_limit, flow_last);
           errors++;
@@ -596,12 +634,34 @@ module pme_head_engine_tb;
     if (!rst && cut) begin
       cuts_seen++;
       cut_chunk = chunk_of(int'(push_h));
-      $display("cut at head %0d with a hit at %0d waiting, chunk %0d, %0d walks", head_pos, push_h, cut_chunk, pool_count);
-      if (!walkers_suspend || (pool_count != 5'd8) || !pool_full) begin
+      $display("cut at head %0d with a hit at %0d waiting, chunk %0d, %0d walks, %0d open chunks, stuck %0d cycles",
+               head_pos, push_h, cut_chunk, pool_count, open_chunks, stuck_run);
+      if (!walkers_suspend || (pool_count != 5'(POOL_DEPTH)) || !pool_full) begin
         $error("cut while walks could still run");
         errors++;
       end
-      walkers_suspend = 1'b0;
+      if ((open_chunks != 3'd4) && (stuck_run != 4096)) begin
+        $error("cut with %0d open chunks after %0d stuck cycles, expected 4096", open_chunks, stuck_run);
+        errors++;
+      end
+      walkers_suspend = suspend_after_cut;
+    end
+  end
+
+  // stuck cycles in a row: full pool, a hit waiting, every walk waiting, newest chunk ended, no chunk event
+  always @(negedge clk) begin
+    if (rst) begin
+      newest_ended = 1'b0;
+      stuck_run = 0;
+    end else begin
+      if (pool_full && (u_head.pb_count_q != 2'd0) && pool_all_waiting && newest_ended && !ev_valid[ENGINE]) begin
+        stuck_run++;
+      end else begin
+        stuck_run = 0;
+      end
+      if (ev_valid[ENGINE]) begin
+        newest_ended = ev_last[ENGINE];
+      end
     end
   end
 
@@ -655,7 +715,7 @@ module pme_head_engine_tb;
                wr_pos[ENGINE], head_pos, u_head.fetch_pos_q, u_head.s_valid_q, u_head.s_fin_q, u_head.s_end_known_q,
                u_head.fin_ptr_q, u_head.old_ptr_q, close_pos, close_pending, pool_close_ok, pool_count, runnable,
                u_head.attr_valid_q, rec_valid);
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < POOL_DEPTH; i++) begin
         $display("  entry %0d v%b b%b p %0d need %0d end_min %0d limit %0d", i, u_pool.valid_q[i], u_pool.busy_q[i],
                  u_pool.p_q[i], u_pool.need_q[i], u_pool.end_min_q[i], u_pool.limit_q[i]);
       end
@@ -704,6 +764,8 @@ module pme_head_engine_tb;
     ready_percent = 100;
     walkers_hold = 1'b0;
     walkers_suspend = 1'b0;
+    suspend_after_cut = 1'b0;
+    suspends_seen = 0;
     walker_delay = 6;
     cut_chunk = -1;
     cuts_seen = 0;
@@ -958,8 +1020,8 @@ module pme_head_engine_tb;
       send_chunk(c);
     end
     wait_idle(4000);
-    if (cuts_seen != 1 || walks_cut != 16'd8) begin
-      $error("cuts %0d, WALKS_CUT %0d, expected 1 and 8", cuts_seen, walks_cut);
+    if (cuts_seen != 1 || walks_cut != 16'(POOL_DEPTH)) begin
+      $error("cuts %0d, WALKS_CUT %0d, expected 1 and %0d", cuts_seen, walks_cut, POOL_DEPTH);
       errors++;
     end
 
@@ -989,15 +1051,132 @@ module pme_head_engine_tb;
       end
     join
     wait_idle(4000);
-    if (cuts_seen != 2 || walks_cut != 16'd16) begin
-      $error("cuts %0d, WALKS_CUT %0d, expected 2 and 16", cuts_seen, walks_cut);
+    if (cuts_seen != 2 || walks_cut != 16'(2 * POOL_DEPTH)) begin
+      $error("cuts %0d, WALKS_CUT %0d, expected 2 and %0d", cuts_seen, walks_cut, 2 * POOL_DEPTH);
       errors++;
+    end
+
+    // 10: a head hit on every "Z" only, and walks that wait for bytes beyond the chunk
+    $display("phase 10 at %0d", cycle);
+    for (int a = 0; a < 64; a++) begin
+      logic [127:0] word;
+      word = '0;
+      for (int i = 0; i < 4; i++) begin
+        class_map[4 * a + i] = (4 * a + i == 90) ? 5'd1 : 5'd0;
+        word[5 * i +: 5] = class_map[4 * a + i];
+      end
+      table_access(1'b1, 1'b1, 8'(a), word, rdata);
+    end
+    for (int r = 0; r < 256; r++) begin
+      logic [127:0] row;
+      for (int i = 0; i < 16; i++) begin
+        table_entry[r][i] = (i == 1) ? 8'h81 : 8'h00;
+        row[8 * i +: 8] = table_entry[r][i];
+      end
+      table_access(1'b1, 1'b0, 8'(r), row, rdata);
+    end
+
+    // 10a: the flow goes on 300 cycles after the pool is stuck: no cut
+    begin
+      int cuts_before;
+      int cut_walks_before;
+      cuts_before = cuts_seen;
+      cut_walks_before = int'(walks_cut);
+      walkers_suspend = 1'b1;
+      suspend_after_cut = 1'b0;
+      base = chunk_total;
+      add_text_chunk("fillerbyteZzZzZzZzZzZzZzZzZzZzZzZz", 1'b1);
+      add_text_chunk("end", 1'b0);
+      send_chunk(base);
+      while (!(pool_full && (u_head.pb_count_q != 2'd0) && pool_all_waiting)) begin
+        @(negedge clk);
+      end
+      repeat (300) @(negedge clk);
+      walkers_suspend = 1'b0;
+      send_chunk(base + 1);
+      wait_idle(4000);
+      if ((cuts_seen != cuts_before) || (int'(walks_cut) != cut_walks_before)) begin
+        $error("flow that went on was cut: cuts %0d, WALKS_CUT %0d", cuts_seen - cuts_before, walks_cut);
+        errors++;
+      end
+    end
+
+    // 10b: the same chunk, and the flow does not go on. the chunk's end record comes with the cut bit once
+    //      the pool has been stuck for 4,096 cycles; the walks after a cut wait as well, so the pool can
+    //      fill and be cut again
+    $display("phase 10b at %0d", cycle);
+    begin
+      int cuts_before;
+      int cut_walks_before;
+      int sent_cycle;
+      int expected_cuts;
+      cuts_before = cuts_seen;
+      cut_walks_before = int'(walks_cut);
+      walkers_suspend = 1'b1;
+      suspend_after_cut = 1'b1;
+      base = chunk_total;
+      add_text_chunk("fillerbyteZzZzZzZzZzZzZzZzZzZzZzZz", 1'b1);
+      send_chunk(base);
+      sent_cycle = cycle;
+      expected_cuts = (12 - 1) / POOL_DEPTH;
+      while ((next_end <= base) && (cycle - sent_cycle < expected_cuts * 4096 + 1000)) begin
+        @(negedge clk);
+      end
+      $display("continued chunk with every walk waiting: %0d cycles after the last beat, %0d end records, %0d cuts",
+               cycle - sent_cycle, next_end - base, cuts_seen - cuts_before);
+      if (next_end <= base) begin
+        $error("no end record %0d cycles after a continued chunk whose walks all wait (ENGINE_STATUS %04x)",
+               cycle - sent_cycle, {1'b0, open_chunks, pool_count[3:0], 1'b0, head_state});
+        errors++;
+      end else if ((cut_chunk != base) || (cuts_seen - cuts_before != expected_cuts)
+                   || (int'(walks_cut) - cut_walks_before != expected_cuts * POOL_DEPTH)) begin
+        $error("cuts %0d of chunk %0d, WALKS_CUT up by %0d, expected %0d cuts of chunk %0d and %0d walks",
+               cuts_seen - cuts_before, cut_chunk, int'(walks_cut) - cut_walks_before, expected_cuts, base,
+               expected_cuts * POOL_DEPTH);
+        errors++;
+      end
+
+      // end the flow; the walks left in the pool finish at its last byte
+      walkers_suspend = 1'b0;
+      suspend_after_cut = 1'b0;
+      base = chunk_total;
+      add_text_chunk("end", 1'b0);
+      send_chunk(base);
+      wait_idle(4000);
+    end
+
+    // 10c: a hit on the last byte of a continued chunk, and no further traffic. the walk is started with its
+    //      first byte absent, so that it can no longer end in the chunk, and the end record comes at once
+    $display("phase 10c at %0d", cycle);
+    begin
+      int sent_cycle;
+      walkers_suspend = 1'b1;
+      base = chunk_total;
+      add_text_chunk("fillerbyteZ", 1'b1);
+      send_chunk(base);
+      sent_cycle = cycle;
+      while ((next_end <= base) && (cycle - sent_cycle < 1000)) begin
+        @(negedge clk);
+      end
+      $display("hit on the last byte of a continued chunk: %0d cycles after the last beat, %0d end records",
+               cycle - sent_cycle, next_end - base);
+      if (next_end <= base) begin
+        $error("no end record %0d cycles after a continued chunk with a hit on its last byte (ENGINE_STATUS %04x)",
+               cycle - sent_cycle, {1'b0, open_chunks, pool_count[3:0], 1'b0, head_state});
+        errors++;
+      end
+      walkers_suspend = 1'b0;
+      base = chunk_total;
+      add_text_chunk("end", 1'b0);
+      send_chunk(base);
+      wait_idle(4000);
     end
 
     repeat (20) @(negedge clk);
     $display("hits pushed %0d, walks taken %0d, chunks %0d, end records %0d", pushes_seen, takes_seen, chunk_total, next_end);
-    if (pushes_seen < 40 || pushes_seen != takes_seen) begin
-      $error("too few hits (%0d) or takes (%0d) to mean anything", pushes_seen, takes_seen);
+    if (pushes_seen < 40 || takes_seen != pushes_seen + suspends_seen - int'(walks_cut)) begin
+      $error("too few hits (%0d), or takes (%0d) other than hits and resumed walks (%0d suspended, %0d cut)",
+             pushes_seen, takes_seen, suspends_seen, walks_cut);
       errors++;
     end
     if (errors == 0) begin

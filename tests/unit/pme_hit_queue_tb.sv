@@ -1,8 +1,8 @@
 `timescale 1ns / 1ps
 
-module pme_hit_queue_tb;
-
-  localparam int DEPTH = 8;
+module pme_hit_queue_tb #(
+  parameter int DEPTH = 4
+);
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -78,6 +78,7 @@ module pme_hit_queue_tb;
   int n_flow_end;
   int n_runnable_window;
   int n_runnable_head;
+  int n_runnable_unvisited;
   int n_runnable_beyond;
   int n_waiting;
   int n_close_false;
@@ -95,7 +96,9 @@ module pme_hit_queue_tb;
     ahead = wr_pos - m_p[i];
     present = after(wr_pos, m_need[i]);
     beyond = after(m_need[i], m_limit[i]);
-    return m_valid[i] && !m_busy[i] && (beyond || (present && ((!ahead[15] && ahead > 16'd8) || (head_pos == wr_pos) || (used() == DEPTH))));
+    // an entry not yet visited (end_min before need) also runs once the head has caught up
+    return m_valid[i] && !m_busy[i] && (beyond || (present && ((!ahead[15] && ahead > 16'd8) || (head_pos == wr_pos) || (used() == DEPTH)))
+                                        || (after(m_need[i], m_end_min[i]) && (head_pos == wr_pos)));
   endfunction
 
   function automatic logic waits();
@@ -203,6 +206,8 @@ module pme_hit_queue_tb;
       ahead = wr_pos - m_p[i];
       if (rule_now[i] && after(m_need[i], m_limit[i])) begin
         n_runnable_beyond++;
+      end else if (rule_now[i] && !after(wr_pos, m_need[i])) begin
+        n_runnable_unvisited++;
       end else if (rule_now[i] && (ahead[15] || ahead <= 16'd8)) begin
         n_runnable_head++;
       end else if (rule_now[i]) begin
@@ -285,6 +290,7 @@ module pme_hit_queue_tb;
     n_flow_end = 0;
     n_runnable_window = 0;
     n_runnable_head = 0;
+    n_runnable_unvisited = 0;
     n_runnable_beyond = 0;
     n_waiting = 0;
     n_close_false = 0;
@@ -398,9 +404,10 @@ module pme_hit_queue_tb;
 
     $display("pushes %0d takes %0d frees %0d suspends %0d double returns %0d flow ends %0d cuts %0d", n_push, n_take,
              n_free, n_suspend, n_double, n_flow_end, n_cut);
-    $display("entry-cycles runnable by nine bytes %0d, by head caught up %0d, beyond limit %0d; all_waiting %0d, close_ok low %0d",
-             n_runnable_window, n_runnable_head, n_runnable_beyond, n_waiting, n_close_false);
-    if (n_double < 10 || n_cut < 3 || n_waiting < 10 || n_runnable_window < 10 || n_runnable_head < 10 || n_runnable_beyond < 10 || n_close_false < 10) begin
+    $display("entry-cycles runnable by nine bytes %0d, by head caught up %0d, unvisited with the first byte absent %0d, beyond limit %0d; all_waiting %0d, close_ok low %0d",
+             n_runnable_window, n_runnable_head, n_runnable_unvisited, n_runnable_beyond, n_waiting, n_close_false);
+    if (n_double < 10 || n_cut < 3 || n_waiting < 10 || n_runnable_window < 10 || n_runnable_head < 10 || n_runnable_unvisited < 10
+        || n_runnable_beyond < 10 || n_close_false < 10) begin
       $error("stimulus too weak");
       errors++;
     end

@@ -10,7 +10,7 @@ module pme_part_smoke_tb;
   logic         bist_start;
   logic         bist_done;
   logic         bist_fail;
-  logic [3:0]   scan_out;
+  logic [7:0]   scan_out;
   logic         in_valid;
   logic [1:0]   in_engine;
   logic [127:0] in_data;
@@ -42,7 +42,7 @@ module pme_part_smoke_tb;
     .rst_n(rst_n),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(4'd0),
+    .scan_in(8'd0),
     .scan_out(scan_out),
     .bist_en(bist_en),
     .bist_start(bist_start),
@@ -142,14 +142,17 @@ module pme_part_smoke_tb;
   int byte_credits [4];
   int chunk_credits [4];
 
+  // the credit outputs are undefined until the reset reaches them, so none is counted while rst_n is low
   always @(posedge clk) begin
-    if (in_beat_credit) begin
-      beat_credits++;
-    end
-    for (int e = 0; e < 4; e++) begin
-      byte_credits[e] += int'(in_byte_credit[9 * e +: 9]);
-      if (in_chunk_credit[e]) begin
-        chunk_credits[e]++;
+    if (rst_n) begin
+      if (in_beat_credit) begin
+        beat_credits++;
+      end
+      for (int e = 0; e < 4; e++) begin
+        byte_credits[e] += int'(in_byte_credit[9 * e +: 9]);
+        if (in_chunk_credit[e]) begin
+          chunk_credits[e]++;
+        end
       end
     end
   end

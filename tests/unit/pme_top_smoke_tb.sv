@@ -18,7 +18,7 @@ module pme_top_smoke_tb;
   logic         tdi = 1'b0;
   logic         trst_n = 1'b0;
   logic         tdo;
-  logic [19:0]  scan_out;
+  logic [35:0]  scan_out;
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tready;
   logic [127:0] s_axis_tdata = '0;
@@ -55,7 +55,7 @@ module pme_top_smoke_tb;
     .tdo(tdo),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(20'd0),
+    .scan_in(36'd0),
     .scan_out(scan_out),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
