@@ -3,7 +3,7 @@ package pme_model_pkg;
   localparam int ENGINES = 16;
   localparam int NODES = 4096;
   localparam int WALK_SPAN = 240;
-  localparam int NO_LIMIT = 32'h7fff_ffff;
+  localparam int HIT_QUEUE_DEPTH = 4;
 
   localparam logic [31:0] ID_VALUE = 32'h504d_4501;
   localparam logic [31:0] IDCODE_VALUE = 32'h1504_d001;
@@ -30,6 +30,17 @@ package pme_model_pkg;
     bit ended;
     bit abandoned;
     bit cut;
+
+    // a continued chunk at whose end the engine can be stuck, and the hits of the walks that then wait
+    bit cut_possible;
+    bit waiting[int];
+
+    // -1 when either is allowed
+    int expect_cut = -1;
+
+    // cycles at the ports, kept by the bench
+    longint unsigned last_cycle;
+    longint unsigned end_cycle;
   endclass
 
   class pme_walk;
@@ -38,6 +49,8 @@ package pme_model_pkg;
     int p;
     bit branch_phase;
     int limit;
+    int visit_start;
+    int still_visits;
   endclass
 
   class pme_model;
@@ -70,6 +83,8 @@ package pme_model_pkg;
     int oldest[ENGINES];
     int epoch;
     int cut_chunks[ENGINES];
+    int last_hit[ENGINES];
+    pme_chunk last_ended;
 
     // faults in the model's own input (unloaded rows, link loops)
     string faults[$];
@@ -96,6 +111,7 @@ package pme_model_pkg;
         head_state[e] = 0;
         oldest[e] = 0;
         cut_chunks[e] = 0;
+        last_hit[e] = -1;
       end
     endfunction
 
@@ -219,6 +235,7 @@ package pme_model_pkg;
         walks[e].delete();
         head_state[e] = 0;
         cut_chunks[e] = 0;
+        last_hit[e] = -1;
       end
       scratch = 0;
       scratch_known = 1;
@@ -292,20 +309,15 @@ package pme_model_pkg;
       int length;
       int count;
       int present;
-      int steps;
       int x;
+      int next;
       bit taken;
       present = stream[engine].size();
-      steps = 0;
       forever begin
-        steps++;
-        if (steps > 4 * NODES) begin
-          faults.push_back($sformatf("engine %0d: walk from hit %0d does not advance", engine, w.h));
-          return 0;
-        end
         if (w.node == 0) return 0;
         if (!node_loaded(w.node)) faults.push_back($sformatf("node %0d not loaded", w.node));
         n = node(w.node);
+        if (!w.branch_phase) w.visit_start = w.p;
 
         // path bytes of a path node
         if (!n[127] && !w.branch_phase) begin
@@ -321,41 +333,67 @@ package pme_model_pkg;
           w.branch_phase = 1;
         end
 
-        // next node from the byte at p
-        if (w.p > w.limit) return 0;
-        if (w.p >= present) begin
-          if (!n[127]) w.branch_phase = 1;
-          return 1;
-        end
-        x = stream[engine][w.p];
-        if (!n[127]) begin
-          if (x == n[41:34] && n[33:22] != 0) begin
-            w.node = n[33:22];
-            w.p = w.p + 1;
-          end else if (n[21:10] != 0) begin
-            w.node = n[21:10];
-          end else begin
-            return 0;
-          end
+        // next node from the byte at p, unless no value of that byte changes it
+        next = next_without_byte(n);
+        if (next == 0) return 0;
+        if (next > 0) begin
+          w.node = next;
         end else begin
-          count = n[126:124];
-          if (count > 5) count = 5;
-          taken = 0;
-          for (int i = 0; i < count && !taken; i++) begin
-            if (x == n[84 + 8 * i +: 8]) begin
-              taken = 1;
-              if (n[24 + 12 * i +: 12] == 0) return 0;
-              w.node = n[24 + 12 * i +: 12];
-              w.p = w.p + 1;
-            end
+          if (w.p > w.limit) return 0;
+          if (w.p >= present) begin
+            if (!n[127]) w.branch_phase = 1;
+            return 1;
           end
-          if (!taken) begin
-            if (n[23:12] == 0) return 0;
-            w.node = n[23:12];
+          x = stream[engine][w.p];
+          if (!n[127]) begin
+            if (x == n[41:34] && n[33:22] != 0) begin
+              w.node = n[33:22];
+              w.p = w.p + 1;
+            end else if (n[21:10] != 0) begin
+              w.node = n[21:10];
+            end else begin
+              return 0;
+            end
+          end else begin
+            count = n[126:124];
+            if (count > 5) count = 5;
+            taken = 0;
+            for (int i = 0; i < count && !taken; i++) begin
+              if (x == n[84 + 8 * i +: 8]) begin
+                taken = 1;
+                if (n[24 + 12 * i +: 12] == 0) return 0;
+                w.node = n[24 + 12 * i +: 12];
+                w.p = w.p + 1;
+              end
+            end
+            if (!taken) begin
+              if (n[23:12] == 0) return 0;
+              w.node = n[23:12];
+            end
           end
         end
         w.branch_phase = 0;
+
+        // a faulty table can link nodes in a loop
+        w.still_visits = (w.p == w.visit_start) ? w.still_visits + 1 : 0;
+        if (w.still_visits >= 63) return 0;
       end
+    endfunction
+
+    // the step after a node when the byte at p cannot change it: the next node, 0 when the walk ends, -1 otherwise
+    function int next_without_byte(bit [127:0] n);
+      int count;
+      bit seen[int];
+      if (!n[127]) return (n[33:22] == 0) ? int'(n[21:10]) : -1;
+      count = n[126:124];
+      if (count > 5) count = 5;
+      if (count == 0) return n[23:12];
+      if (n[23:12] != 0) return -1;
+      for (int i = 0; i < count; i++) begin
+        if (!seen.exists(n[84 + 8 * i +: 8]) && n[24 + 12 * i +: 12] != 0) return -1;
+        seen[n[84 + 8 * i +: 8]] = 1;
+      end
+      return 0;
     endfunction
 
     // a chunk as the engine receives it; the expected matches of the chunk are final on return
@@ -391,6 +429,7 @@ package pme_model_pkg;
             w.branch_phase = 0;
             w.limit = position + WALK_SPAN;
             walks[engine].push_back(w);
+            last_hit[engine] = position;
           end
         end
       end
@@ -408,8 +447,36 @@ package pme_model_pkg;
       end
       walks[engine] = kept;
       if (kept.size() > pending_peak) pending_peak = kept.size();
-      if (!cont) head_state[engine] = 0;
+
+      // stuck needs a full pool of waiting walks and a later hit that the head waits to add
+      if (cont && kept.size() >= HIT_QUEUE_DEPTH && last_hit[engine] > kept[HIT_QUEUE_DEPTH - 1].h) begin
+        c.cut_possible = 1;
+        foreach (kept[i]) c.waiting[kept[i].h] = 1;
+      end
+      if (!cont) begin
+        head_state[engine] = 0;
+        last_hit[engine] = -1;
+      end
       return c;
+    endfunction
+
+    // the engine's newest chunk stays its last for longer than the cut time: each time the pool is full and the head
+    // waits to add a hit, the walks in the pool are cut, and the oldest open chunk is flagged
+    function void stall_cut(int engine, output int rounds, output int cut);
+      rounds = 0;
+      cut = 0;
+      while (walks[engine].size() >= HIT_QUEUE_DEPTH && last_hit[engine] > walks[engine][HIT_QUEUE_DEPTH - 1].h) begin
+        for (int i = 0; i < HIT_QUEUE_DEPTH; i++) void'(walks[engine].pop_front());
+        rounds++;
+        cut += HIT_QUEUE_DEPTH;
+      end
+      if (rounds == 0) return;
+      foreach (chunks[engine][i]) begin
+        if (chunks[engine][i].epoch == epoch && !chunks[engine][i].ended && !chunks[engine][i].abandoned) begin
+          chunks[engine][i].expect_cut = 1;
+          break;
+        end
+      end
     endfunction
 
     function int pending_walks(int engine);
@@ -434,17 +501,28 @@ package pme_model_pkg;
       return count;
     endfunction
 
-    // a missing match is allowed only behind a chunk that carries the cut bit
+    // a cut flags the oldest open chunk, and the newest one, at whose end the engine was stuck, is at most three later
+    function bit cut_reachable(int engine, int index);
+      pme_chunk c;
+      for (int n = index; n <= index + 3 && n < chunks[engine].size(); n++) begin
+        c = chunks[engine][n];
+        if (c.epoch == chunks[engine][index].epoch && c.cut_possible) return 1;
+      end
+      return 0;
+    endfunction
+
+    // a match may be missing only when its walk waited at the end of a chunk where a cut was possible, the match ends
+    // after that chunk, and a chunk up to three before it carries the cut bit
     function bit miss_allowed(int engine, match_t item);
       pme_chunk c;
-      int last;
+      pme_chunk stuck;
       foreach (chunks[engine][i]) begin
         c = chunks[engine][i];
-        if (c.epoch == epoch && c.ended && c.cut && item.m >= c.start) begin
-          last = NO_LIMIT;
-          if (i + 3 < chunks[engine].size() && chunks[engine][i + 3].epoch == epoch)
-            last = chunks[engine][i + 3].start + chunks[engine][i + 3].count - 1;
-          if (item.h <= last) return 1;
+        if (c.epoch != epoch || !c.ended || !c.cut) continue;
+        for (int n = i; n <= i + 3 && n < chunks[engine].size(); n++) begin
+          stuck = chunks[engine][n];
+          if (stuck.epoch == epoch && stuck.cut_possible && stuck.waiting.exists(item.h) &&
+              item.m >= stuck.start + stuck.count) return 1;
         end
       end
       return 0;
@@ -505,13 +583,20 @@ package pme_model_pkg;
                          record, engine, tag, chunks[engine][oldest[engine]].tag);
       c.ended = 1;
       c.cut = record[9];
+      last_ended = c;
       oldest[engine]++;
       if (c.cut) begin
         cut_chunks[engine]++;
         cut_total++;
       end
       text = "";
-      if (record[41:26] != c.count[15:0])
+      if (c.cut && !cut_reachable(engine, oldest[engine] - 1))
+        text = $sformatf("end record %h: engine %0d tag %h has the cut bit, but no pool can be stuck at its end or at the end of the three chunks after it",
+                         record, engine, tag);
+      else if (c.expect_cut >= 0 && c.cut != c.expect_cut)
+        text = $sformatf("end record %h: engine %0d tag %h cut bit %0d, expected %0d", record, engine, tag, c.cut,
+                         c.expect_cut);
+      else if (record[41:26] != c.count[15:0])
         text = $sformatf("end record %h: engine %0d tag %h byte count %0d, expected %0d", record, engine, tag,
                          record[41:26], c.count);
       else if (record[25:10] != c.received[15:0])

@@ -26,6 +26,11 @@ package pme_bench_pkg;
   localparam bit [15:0] REG_SCRATCH = 16'h0002;
   localparam bit [15:0] BROADCAST = 16'h0800;
 
+  localparam int CUT_CYCLES = 4096;
+
+  // latency allowed in each round of the timed cut: the chunk's steps, the node visits and the record path
+  localparam int CUT_MARGIN = 512;
+
   class pme_bench;
 
     virtual pme_port_if vif;
@@ -89,6 +94,8 @@ package pme_bench_pkg;
     // stream source
 
     beat_t engine_beats[ENGINES][$];
+    pme_chunk beat_chunk[ENGINES][$];
+    pme_chunk current_chunk;
     int drive_order[$];
     int drive_next;
     bit drive_random;
@@ -112,6 +119,7 @@ package pme_bench_pkg;
           e = drive_order[(drive_next + i) % drive_order.size()];
           if (engine_beats[e].size() > 0) begin
             b = engine_beats[e].pop_front();
+            current_chunk = beat_chunk[e].pop_front();
             drive_next = (drive_next + i + 1) % drive_order.size();
             return 1;
           end
@@ -124,6 +132,7 @@ package pme_bench_pkg;
       if (candidates.size() == 0) return 0;
       e = candidates[pick(0, candidates.size() - 1)];
       b = engine_beats[e].pop_front();
+      current_chunk = beat_chunk[e].pop_front();
       return 1;
     endfunction
 
@@ -136,6 +145,7 @@ package pme_bench_pkg;
             accept_cycle.push_back(cycle);
             accept_bytes.push_back($countones(vif.s_axis_tkeep));
           end
+          if (vif.s_axis_tlast) current_chunk.last_cycle = cycle;
           offering = 0;
         end
         if (!vif.rst_n || stream_drop) offering = 0;
@@ -188,6 +198,7 @@ package pme_bench_pkg;
         b.user[15:0] = (i == 0) ? tag[15:0] : 16'(next_random());
         b.user[16] = b.last ? cont : 1'(next_random());
         engine_beats[engine].push_back(b);
+        beat_chunk[engine].push_back(c);
       end
       return c;
     endfunction
@@ -209,6 +220,7 @@ package pme_bench_pkg;
 
     function automatic void stream_flush();
       foreach (engine_beats[e]) engine_beats[e].delete();
+      foreach (beat_chunk[e]) beat_chunk[e].delete();
     endfunction
 
     // record sink
@@ -231,6 +243,7 @@ package pme_bench_pkg;
             records_seen++;
             text = model.check_record(vif.m_match_data);
             if (text != "") fail(text);
+            if (vif.m_match_data[63] && model.last_ended != null) model.last_ended.end_cycle = cycle;
           end
           hold_pending = (vif.m_match_valid === 1'b1) && !vif.m_match_ready;
           hold_data = vif.m_match_data;
@@ -591,8 +604,11 @@ package pme_bench_pkg;
         if (position[15:0] != position[31:16] || position[15:0] != 16'(model.stream[e].size()))
           fail($sformatf("engine %0d POSITION %h, expected %h in both halves", e, position,
                          16'(model.stream[e].size())));
-        if (cut[31:16] != 0 || (cut != 0) != (model.cut_chunks[e] != 0) || cut < model.cut_chunks[e])
-          fail($sformatf("engine %0d WALKS_CUT %0d with %0d chunks flagged cut", e, cut, model.cut_chunks[e]));
+        // every cut ends a full pool, and flags one chunk or one flagged already
+        if (cut[31:16] != 0 || (cut != 0) != (model.cut_chunks[e] != 0) || cut % HIT_QUEUE_DEPTH != 0 ||
+            cut < HIT_QUEUE_DEPTH * model.cut_chunks[e])
+          fail($sformatf("engine %0d WALKS_CUT %0d with %0d chunks flagged cut and a pool of %0d", e, cut,
+                         model.cut_chunks[e], HIT_QUEUE_DEPTH));
       end
     endtask
 
@@ -1022,6 +1038,7 @@ package pme_bench_pkg;
       byte_queue_t r1;
       byte_queue_t r2;
       pme_chunk c;
+      pme_chunk full;
       int split;
       watchdog_ns = 90000.0;
       rules = flow_rules();
@@ -1114,7 +1131,26 @@ package pme_bench_pkg;
       data = rules.fill(8);
       append(data, text_of("Qd012"));
       c = send_chunk(8, data, 1);
-      drain();
+
+      // a full pool of waiting walks with no hit left to add is not stuck
+      data = rules.fill(12);
+      repeat (HIT_QUEUE_DEPTH) append(data, text_of("Zz"));
+      data.push_back("Z");
+      full = send_chunk(9, data, 1);
+      full.expect_cut = 0;
+      expect_matches(full, 0);
+
+      // a hit on the last byte, once with a body and once as a whole rule
+      data = rules.fill(8);
+      append(data, text_of("Qd"));
+      void'(send_chunk(10, data, 1));
+      data = rules.fill(8);
+      append(data, text_of("Qc"));
+      c = send_chunk(12, data, 1);
+      expect_matches(c, 1, 9, 'h0103);
+      drain(CUT_CYCLES);
+      if (!full.ended || full.end_cycle - full.last_cycle >= CUT_CYCLES)
+        fail("engine 9: no end record within the cut time for a chunk that leaves a full pool and no hit to add");
       check_engines();
       wait_cycles(2000);
       data = slice(r2, 15, r2.size());
@@ -1125,8 +1161,178 @@ package pme_bench_pkg;
       append(data, rules.fill(3));
       c = send_chunk(8, data, 0);
       expect_matches(c, 1, 6, 'h0105);
+      data = text_of("z");
+      repeat (9) append(data, text_of("Zz"));
+      append(data, rules.fill(6));
+      c = send_chunk(9, data, 0);
+      expect_matches(c, HIT_QUEUE_DEPTH, 12, 'h0104);
+      data = text_of("0123456789");
+      append(data, rules.fill(4));
+      c = send_chunk(10, data, 0);
+      expect_matches(c, 1, 9, 'h0105);
+      void'(send_chunk(12, rules.fill(4), 0));
       drain();
       check_engines();
+
+      test_stuck(rules);
+      check_reset_registers();
+    endtask
+
+    task automatic read_timed(bit [15:0] address, output bit [31:0] data, output longint unsigned issued,
+                              output longint unsigned acked);
+      issued = cycle;
+      reg_read(address, data);
+      acked = cycle;
+    endtask
+
+    // continued chunks that end with more waiting walks than the pool holds
+    task automatic test_stuck(pme_ruleset rules);
+      byte_queue_t data;
+      byte_queue_t more;
+      pme_chunk stuck;
+      pme_chunk quick;
+      pme_chunk late;
+      pme_chunk c;
+      int rounds;
+      int cut_walks;
+      int kept;
+      bit continued;
+      bit [31:0] cut_before;
+      bit [31:0] value;
+      bit [31:0] status;
+      bit [31:0] seen;
+      longint unsigned issued;
+      longint unsigned acked;
+      longint unsigned same_issued;
+      longint unsigned deadline;
+      longint unsigned status_at;
+      longint unsigned change_low[$];
+      longint unsigned change_high[$];
+      bit [31:0] change_value[$];
+      int status_reads;
+      data = rules.fill(10);
+      repeat (12) append(data, text_of("Zz"));
+      repeat (10) append(more, text_of("Zz"));
+      append(more, rules.fill(8));
+
+      // engine 3 gets no further byte, so the walks that wait are cut a full pool at a time
+      reg_read(engine_address(3, 'h443), cut_before);
+      stuck = send_chunk(3, data, 1);
+      expect_matches(stuck, 2, 31, 'h0104);
+      model.stall_cut(3, rounds, cut_walks);
+      $display("stuck flow: %0d walks wait, the model cuts %0d in %0d rounds", cut_walks + model.pending_walks(3),
+               cut_walks, rounds);
+      if (rounds == 0) fail("model: the stuck flow is not cut");
+
+      // the same flow continues after 300 cycles on engine 11 and just inside the cut time on engine 14
+      quick = send_chunk(11, data, 1);
+      late = send_chunk(14, data, 1);
+      quick.expect_cut = 0;
+      late.expect_cut = 0;
+      while (stuck.last_cycle == 0 || quick.last_cycle == 0 || late.last_cycle == 0) @(posedge vif.clk);
+      continued = 0;
+      fork
+        begin
+          pme_chunk next;
+          while (cycle < quick.last_cycle + 300) @(posedge vif.clk);
+          next = send_chunk(11, more, 0);
+          next.expect_cut = 0;
+          expect_matches(next, 10, 1, 'h0104);
+          while (cycle < late.last_cycle + CUT_CYCLES - 600) @(posedge vif.clk);
+          next = send_chunk(14, more, 0);
+          next.expect_cut = 0;
+          expect_matches(next, 10, 1, 'h0104);
+          continued = 1;
+        end
+      join_none
+
+      // each round shows in WALKS_CUT, and the pool is full while the engine waits
+      seen = cut_before;
+      same_issued = stuck.last_cycle;
+      deadline = stuck.last_cycle + rounds * (CUT_CYCLES + CUT_MARGIN);
+      status_at = stuck.last_cycle + 2000;
+      status_reads = 0;
+      while (!stuck.ended && cycle < deadline) begin
+        if (status_reads < rounds && cycle >= status_at) begin
+          reg_read(engine_address(3, 'h441), status);
+          status_reads++;
+          status_at = deadline;
+          if (status[11:8] != HIT_QUEUE_DEPTH || status[14:12] != 1)
+            fail($sformatf("engine 3 ENGINE_STATUS %h while stuck (cycle %0d after the last beat), expected %0d walks and one open chunk",
+                           status, cycle - stuck.last_cycle, HIT_QUEUE_DEPTH));
+        end
+        read_timed(engine_address(3, 'h443), value, issued, acked);
+        if (value != seen) begin
+          change_low.push_back(same_issued);
+          change_high.push_back(acked);
+          change_value.push_back(value);
+          seen = value;
+          status_at = acked + 2000;
+        end
+        same_issued = issued;
+      end
+      reg_read(engine_address(3, 'h441), status);
+      reg_read(engine_address(3, 'h443), value);
+      if (!stuck.ended)
+        fail($sformatf("engine 3: no end record %0d cycles after the last beat of a continued chunk that left %0d walks waiting (ENGINE_STATUS %h, WALKS_CUT %0d)",
+                       cycle - stuck.last_cycle, cut_walks + model.pending_walks(3), status, value));
+      else if (stuck.end_cycle < stuck.last_cycle + rounds * CUT_CYCLES || stuck.end_cycle > deadline)
+        fail($sformatf("engine 3: end record %0d cycles after the last beat, expected %0d to %0d for %0d rounds",
+                       stuck.end_cycle - stuck.last_cycle, rounds * CUT_CYCLES, deadline - stuck.last_cycle, rounds));
+      else
+        $display("stuck flow: end record %0d cycles after the last beat", stuck.end_cycle - stuck.last_cycle);
+      if (value != cut_before + cut_walks)
+        fail($sformatf("engine 3 WALKS_CUT %0d after the stuck flow, expected %0d", value, cut_before + cut_walks));
+
+      // round times from the reads around each change
+      if (change_value.size() != rounds)
+        fail($sformatf("engine 3 WALKS_CUT changed %0d times, expected %0d rounds of %0d", change_value.size(), rounds,
+                       HIT_QUEUE_DEPTH));
+      foreach (change_value[i]) begin
+        longint unsigned after;
+        after = (i == 0) ? stuck.last_cycle : change_high[i - 1];
+        $display("stuck flow: WALKS_CUT %0d between cycles %0d and %0d after the last beat", change_value[i],
+                 change_low[i] - stuck.last_cycle, change_high[i] - stuck.last_cycle);
+        if (change_value[i] != cut_before + HIT_QUEUE_DEPTH * (i + 1))
+          fail($sformatf("engine 3 WALKS_CUT stepped to %0d, expected %0d", change_value[i],
+                         cut_before + HIT_QUEUE_DEPTH * (i + 1)));
+        if (change_high[i] < ((i == 0) ? stuck.last_cycle : change_low[i - 1]) + CUT_CYCLES)
+          fail($sformatf("engine 3: cut %0d came less than %0d cycles after the %s", i + 1, CUT_CYCLES,
+                         (i == 0) ? "last beat" : "cut before it"));
+        if (change_low[i] > after + CUT_CYCLES + CUT_MARGIN)
+          fail($sformatf("engine 3: cut %0d came more than %0d cycles after the %s", i + 1, CUT_CYCLES + CUT_MARGIN,
+                         (i == 0) ? "last beat" : "cut before it"));
+      end
+
+      // the walks of the last hits were kept
+      while (!continued) @(posedge vif.clk);
+      if (stuck.ended) begin
+        drain();
+        check_engines();
+      end
+      kept = model.pending_walks(3);
+      c = send_chunk(3, more, 0);
+      c.expect_cut = 0;
+      expect_matches(c, kept);
+      drain();
+      check_engines();
+    endtask
+
+    // a core reset clears the engine registers
+    task automatic check_reset_registers();
+      bit [31:0] data;
+      vif.rst_n = 0;
+      model.core_reset();
+      wait_cycles(5);
+      @(negedge vif.clk);
+      vif.rst_n = 1;
+      wait_cycles(5);
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int offset = 'h441; offset <= 'h443; offset++) begin
+          reg_read(engine_address(e, offset), data);
+          if (data !== 0) fail($sformatf("engine %0d register %h reads %h after a core reset, expected 0", e, offset, data));
+        end
+      end
     endtask
 
     task automatic test_selfhit();
@@ -1202,16 +1408,21 @@ package pme_bench_pkg;
       gap_percent = 5;
       ready_percent = 90;
       wait_cycles(1500);
+      reg_write(REG_SCRATCH, 32'h3c5a_0ff1);
       tap_instruction(IR_MBIST_CTRL);
       tap_dr(1, 1, captured);
       if (captured[0] !== 1'b0) fail("MBIST_CTRL captured 1 before the request");
-      request_ns = tap_update_ns;
-      grace_ns = request_ns + 10.0 + 40 * core_period_ns;
+
+      // the request is updated on the falling edge of tck in Update-DR
+      request_ns = tap_update_ns + 5.0;
+      grace_ns = request_ns + 64 * core_period_ns;
       background = 0;
       stream_drop = 1;
       stream_flush();
       bist_window = 1;
       while ($realtime < grace_ns) @(posedge vif.clk);
+      if (vif.s_axis_tready !== 1'b0 || vif.m_match_valid !== 1'b0)
+        fail("s_axis_tready or m_match_valid high 64 core cycles after the BIST request");
       model.core_reset();
       polls = 0;
       done = 0;
@@ -1247,6 +1458,7 @@ package pme_bench_pkg;
       bist_window = 0;
       model.bist_run(0);
       reg_check(REG_STATUS);
+      reg_check(REG_SCRATCH);
       tap_instruction(IR_MBIST_STATUS);
       tap_dr(2, 0, captured);
       if (captured[1:0] !== 2'b01) fail($sformatf("MBIST_STATUS %b after the run, expected 01", captured[1:0]));
@@ -1294,6 +1506,27 @@ package pme_bench_pkg;
       if (data[0] !== 1'b1) fail($sformatf("STATUS %h after an interrupted BIST, expected tables_invalid", data));
       vif.tck_enable = 1;
       tap_step(0, 0, out);
+      tap_idcode_check();
+
+      // Test-Logic-Reset through tms drops a BIST request too
+      tap_instruction(IR_MBIST_CTRL);
+      tap_dr(1, 1, captured);
+      bist_window = 1;
+      wait_cycles(100);
+      if (vif.s_axis_tready !== 1'b0) fail("s_axis_tready high 100 core cycles after the BIST request");
+      tap_reset_by_tms();
+      model.bist_run(0);
+      model.invalid_known = 0;
+      model.bist_done = 0;
+      done = 0;
+      for (int i = 0; i < 200 && !done; i++) begin
+        @(posedge vif.clk);
+        done = vif.s_axis_tready;
+      end
+      if (!done) fail("core still held after Test-Logic-Reset through tms dropped the BIST request");
+      bist_window = 0;
+      reg_read(REG_STATUS, data);
+      if (data[0] !== 1'b1) fail($sformatf("STATUS %h after a BIST dropped through tms, expected tables_invalid", data));
       tap_idcode_check();
     endtask
 
@@ -1426,6 +1659,7 @@ package pme_bench_pkg;
       void'(rules.add("ab5", 'h0111, 1));
       void'(rules.add("ac66", 'h0112, 1));
       void'(rules.add("adA.", 'h0113, 1));
+      void'(rules.add("ao", 'h0000));
       rules.group_base[1] = NODES - rules.head_state(text_of("an"));
       rules.build();
 
@@ -1485,6 +1719,14 @@ package pme_bench_pkg;
       rules.nodes[extra[6]] = rules.path_node(1, 'h0061, text_of("T"), 0, 0, 0);
       root = rules.root_of(0, rules.head_state(text_of("an")));
       rules.nodes[root] = rules.path_node(1, 'h0070, text_of("ZZZZZZZZ"), "Z", root, 0);
+
+      // a link loop that never advances p ends after 63 visits, and its path node reports on each of its own
+      root = rules.root_of(0, rules.head_state(text_of("ao")));
+      rules.nodes[root] = rules.path_node(1, 'h0080, text_of(""), 0, 0, extra[7]);
+      n = 0;
+      n[127] = 1;
+      n[23:12] = root;
+      rules.nodes[extra[7]] = n;
       load_rules(rules);
 
       samples = '{"abcmd", "abcmd.get", "abcmdXput", "abcmdYdel", "abcmdZ", "abcm", "abcmd.gex", "ac1xyz", "ac3xyz",
@@ -1513,6 +1755,11 @@ package pme_bench_pkg;
         append(data, text_of((e % 2) ? "af" : "ahx"));
         c = send_chunk(e, data, 0);
         if (e < 8) expect_matches(c, 1, data.size() - 1, (e % 2) ? 'h0040 : 'h0042);
+        data = rules.fill(pick(5, 30));
+        append(data, text_of("ao"));
+        append(data, rules.fill(3));
+        c = send_chunk(e, data, 0);
+        if (e < 8) expect_matches(c, 32, data.size() - 4, 'h0080);
         data = rules.fill(pick(5, 30));
         append(data, text_of("abcmd"));
         c = send_chunk(e, data, 0);

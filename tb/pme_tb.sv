@@ -5,7 +5,7 @@ module pme_tb;
   pme_port_if ports ();
 
   logic tdo;
-  logic [19:0] scan_out;
+  logic [35:0] scan_out;
   logic s_axis_tready;
   logic m_match_valid;
   logic [63:0] m_match_data;
