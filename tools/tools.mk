@@ -1,0 +1,12 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQCHECK_TOOL := eqcheck
+SIM_TOOL := poppy
+VIEW_TOOL := openroad
+
+# every run uses the same thread count, so results repeat
+THREADS := 8
+
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+PNR = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
+EQUIV = tools/eqcheck.sh
