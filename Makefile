@@ -1,0 +1,153 @@
+include tools/tools.mk
+include flow/kit.mk
+
+SHELL := bash
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR := flow
+export THREADS
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+BUILD ?= build
+
+LEVEL_STAGES := synth floorplan scan global-place stitch place abstract ci-check netlist-check
+PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
+TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
+
+ifndef LEVEL
+.PHONY: all ci $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
+        early-part early-top clean-part clean-top FORCE
+
+all: place-part place-top
+
+# continuous integration: the partition through global placement and stitching with its checks and its proof, the
+# floorplan and scan targets of both placed levels, and the early constraint checks
+ci: ci-check-part equiv-part check-floorplan early-part early-top
+
+$(PART_TARGETS):
+	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)
+
+$(TOP_TARGETS): abstract-part
+	@$(MAKE) --no-print-directory LEVEL=pme_top $(@:-top=)
+
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-part:
+	@$(MAKE) --no-print-directory LEVEL=pme_part check-floorplan
+
+check-floorplan-top: abstract-part
+	@$(MAKE) --no-print-directory LEVEL=pme_top check-floorplan
+
+equiv-part:
+	@$(MAKE) --no-print-directory LEVEL=pme_part equivalence
+
+early-part:
+	@$(MAKE) --no-print-directory LEVEL=pme_part early
+
+early-top: abstract-part
+	@$(MAKE) --no-print-directory LEVEL=pme_top early
+
+clean-part clean-top:
+	rm -rf $(BUILD)/pme_$(@:clean-%=%)
+
+else
+SETTINGS ?= flow/$(LEVEL).mk
+include $(SETTINGS)
+
+.PHONY: synth floorplan scan global-place stitch place abstract ci-check check-floorplan netlist-check equivalence early tcl FORCE
+
+B := $(BUILD)/$(LEVEL)
+export RESULTS := $(abspath $(B))
+export REPORTS := $(abspath $(B)/reports)
+export LIBS := $(LIBS_SS)
+export MACRO_LIBS := $(call kit_macro_libs,$(MACROS)) $(BLOCK_LIBS)
+export MACRO_LEFS := $(call kit_macro_lefs,$(MACROS)) $(BLOCK_LEFS)
+export RTL_FILES TECH_LEF CELL_LEFS DONT_USE CLOCK_GATE_CELL SITE TAP_CELL TRACKS_TCL RC_TCL
+
+# a stage's sum holds the checksums of its input files and of its settings. it is rewritten only when they change,
+# so a stage runs again when the content of an input changes, not when a file is merely touched.
+checksum = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$(1)); echo '$(foreach v,$(sort $(filter $(2),$(.VARIABLES))),$(v)=$($(v)))' | sha256sum; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# runs one step with its log, and records its time
+run = @mkdir -p $(B)/logs $(REPORTS); start=$$(date +%s); \
+	if ! $(2) > $(B)/logs/$(1).log 2>&1; then tail -n 40 $(B)/logs/$(1).log; echo "$(LEVEL) $(1) failed, see $(B)/logs/$(1).log"; exit 1; fi; \
+	case "$@" in */*) test -e $@ || { echo "$(LEVEL) $(1) wrote no $@"; exit 1; };; esac; \
+	echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
+
+# every layout stage reads the views and constraints; its own settings are named by their prefixes below
+STAGE_SCRIPTS := flow/load.tcl flow/kit.mk $(SDC) $(BLOCK_LIBS)
+STAGE_VARS := DESIGN MACROS LIBS MACRO_LIBS MACRO_LEFS DONT_USE LAYER_%
+
+synth: $(B)/synth/synth.v
+floorplan: $(B)/floorplan.odb
+scan: $(B)/scan.odb
+global-place: $(B)/global_place.odb
+stitch: $(B)/stitched.odb
+place: $(B)/place.odb
+
+$(B)/sums/synth: FORCE
+	$(call checksum,$(RTL_FILES) $(SDC) $(BLOCK_LIBS) tools/synth.tcl tools/tools.mk flow/kit.mk,SYNTH_% CLOCK_GATE_CELL $(STAGE_VARS))
+$(B)/synth/synth.v: $(B)/sums/synth
+	$(call run,synth,SYNTH_OUT=$(B)/synth $(SYNTH))
+
+$(B)/sums/floorplan: $(B)/synth/synth.v FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) $(BLOCK_LEFS) $(FLOORPLAN_TCL),FP_% PIN_% PDN_% TAP_% %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/floorplan.odb: $(B)/sums/floorplan
+	$(call run,floorplan,NETLIST=$(B)/synth/synth.v $(PNR) $(FLOORPLAN_TCL))
+
+$(B)/sums/scan: $(B)/floorplan.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/scan_swap.tcl,SCAN_% $(STAGE_VARS))
+$(B)/scan.odb: $(B)/sums/scan
+	$(call run,scan,$(PNR) flow/scan_swap.tcl)
+
+$(B)/sums/global_place: $(B)/scan.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/global_place.tcl,PLACE_% %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/global_place.odb: $(B)/sums/global_place
+	$(call run,global_place,$(PNR) flow/global_place.tcl)
+
+$(B)/sums/stitched: $(B)/global_place.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/scan_stitch.tcl,SCAN_% $(STAGE_VARS))
+$(B)/stitched.odb: $(B)/sums/stitched
+	$(call run,scan_stitch,$(PNR) flow/scan_stitch.tcl)
+
+$(B)/sums/place: $(B)/stitched.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/detail_place.tcl,PLACE_% %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/place.odb: $(B)/sums/place
+	$(call run,detail_place,$(PNR) flow/detail_place.tcl)
+
+# views of the level for the one above: a LEF and one timing model a corner, each written in a session of its own
+abstract: $(B)/abstract/$(DESIGN).lef
+$(B)/sums/abstract: $(B)/$(ABSTRACT_SOURCE).odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/abstract.tcl,ABSTRACT_% $(STAGE_VARS))
+$(B)/abstract/$(DESIGN).lef: $(B)/sums/abstract
+	$(call run,abstract_ss,CORNER=SS $(PNR) flow/abstract.tcl)
+	$(call run,abstract_tt,CORNER=TT LIBS="$(LIBS_TT)" $(PNR) flow/abstract.tcl)
+	$(call run,abstract_ff,CORNER=FF LIBS="$(LIBS_FF)" $(PNR) flow/abstract.tcl)
+
+# checks
+CHECK_STAGE ?= stitched
+ci-check: $(B)/$(CHECK_STAGE).odb
+	$(call run,ci_check,STAGE=$(CHECK_STAGE) $(PNR) scripts/check_placed.tcl)
+
+check-floorplan: $(B)/place.odb
+	$(call run,check_floorplan,STAGE=place $(PNR) scripts/check_floorplan.tcl)
+
+netlist-check: $(B)/stitched.odb
+	$(call run,netlist_check,STAGE=stitched $(PNR) flow/netlist_for_check.tcl)
+
+equivalence: netlist-check
+	$(call run,equivalence,$(EQUIV) $(B))
+
+early: $(B)/stitched.def
+	$(call run,early,signoff run signoff/$(LEVEL).toml --early $(B)/stitched.def)
+
+$(B)/stitched.def: $(B)/stitched.odb
+
+# runs a script of one's own in the level's settings: make LEVEL=pme_part tcl TCL=file.tcl
+tcl:
+	$(PNR) $(TCL)
+endif
+
+FORCE:

@@ -1,0 +1,75 @@
+export DESIGN := pme_part
+export SDC := constraints/pme_part.sdc
+MACROS := fakeram_256x128 fakeram7_64x21 fakeregfile_128x64
+
+# synthesis
+export SYNTH_BLACKBOXES :=
+export SYNTH_GATE_MIN_BITS := 4
+
+# floorplan
+export FLOORPLAN_TCL := flow/floorplan_part.tcl
+# the outline is sized from the synthesized cells, their scan twins, timing repair and the clock tree (a share of the
+# cell area), hold buffers at the macro inputs and the taps.
+export FP_UTILIZATION := 0.54
+export FP_ASPECT := 1.258
+export FP_REPAIR_GROWTH := 0.08
+export FP_HOLD_AREA := 150
+export FP_X_STEP := 1.728
+export FP_Y_STEP := 2.16
+export FP_WIDTH :=
+export FP_HEIGHT :=
+export FP_TABLE_MACRO := fakeram_256x128
+export FP_MAP_MACRO := fakeram7_64x21
+export FP_WINDOW_MACRO := fakeregfile_128x64
+export FP_CORE_MARGIN := 1.08
+export FP_MACRO_HALO := 1.08
+export FP_ENGINE_CHANNEL := 20
+export FP_WINDOW_CHANNEL := 24
+export FP_WINDOW_HEIGHT := 0.45
+export FP_PIN_CHANNEL := 2.16
+export TAP_DISTANCE := 25
+
+export PIN_GROUPS := control cfg in node match
+export PIN_GROUP_control := clk rst_n test_mode scan_en scan_in* scan_out* bist_*
+export PIN_GROUP_cfg := cfg_*
+export PIN_GROUP_in := in_*
+export PIN_GROUP_node := node_*
+export PIN_GROUP_match := match_*
+export PIN_SIDE := right
+export PIN_EDGE_MARGIN := 2
+export PIN_LAYER_H := M4
+export PIN_LAYER_V := M5
+
+export PDN_PIN_LAYER := M6
+export PDN_RAIL_WIDTH := 0.018
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_SPACING := 0.072
+export PDN_M5_PITCH := 4.32
+export PDN_M5_OFFSET := 1.08
+export PDN_M6_WIDTH := 0.288
+export PDN_M6_SPACING := 0.096
+export PDN_M6_PITCH := 4.32
+export PDN_M6_OFFSET := 1.08
+
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M6
+
+# scan
+export SCAN_CLOCKS := clk
+export SCAN_CHAIN_CLOCKS := clk clk clk clk clk clk clk clk
+export SCAN_CHAIN_FIRST := 0
+export SCAN_MAX_LENGTH := 1500
+export SCAN_IN_PORT := scan_in
+export SCAN_OUT_PORT := scan_out
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_SYNC_FIRST := *meta_q*
+
+# placement
+export PLACE_DENSITY := 0.62
+export PLACE_SEED := 1
+export PLACE_SETUP_MARGIN := 0
+
+# equivalence
+export EQ_CLOCKS := clk
+export EQ_BUDGET := 1800
+export ABSTRACT_SOURCE := place

@@ -1,0 +1,92 @@
+export DESIGN := pme_top
+export SDC := constraints/pme_top.sdc
+MACROS := fakeram7_256x256
+PART_VIEWS := $(BUILD)/pme_part/abstract
+BLOCK_LIBS := $(PART_VIEWS)/pme_part_ss.lib
+BLOCK_LEFS := $(PART_VIEWS)/pme_part.lef
+
+# synthesis
+export SYNTH_BLACKBOXES := pme_part
+export SYNTH_GATE_MIN_BITS := 4
+
+# floorplan
+# the partitions stand in the corners, in the order of their instance names, with a channel between each northern and
+# southern pair; the outline is a 2:1 rectangle around them.
+export FLOORPLAN_TCL := flow/floorplan_top.tcl
+export FP_ASPECT := 2.0
+export FP_X_STEP := 1.728
+export FP_Y_STEP := 2.16
+export FP_CORE_MARGIN := 1.08
+export FP_PARTITION_MACRO := pme_part
+export FP_PARTITION_CORNERS := southwest northwest southeast northeast
+export FP_PARTITION_CHANNEL := 12
+export PIN_LAYER_PARTITION := M4
+export FP_PARTITION_WIDTH = $(shell awk '/^ *SIZE/ {print $$2; exit}' $(BLOCK_LEFS))
+export FP_BANK_MACRO := fakeram7_256x256
+export FP_LOGIC_CHANNEL := 20
+export FP_MACRO_HALO := 1.08
+export FP_PIN_CHANNEL := 2.16
+export TAP_DISTANCE := 25
+
+export PIN_GROUPS := stream match register test
+export PIN_GROUP_stream := s_axis_*
+export PIN_GROUP_match := m_match_*
+export PIN_GROUP_register := reg_*
+export PIN_GROUP_test := tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out* rst_n
+export PIN_SIDE_stream := left
+export PIN_SIDE_match := right
+export PIN_SIDE_register := bottom
+export PIN_SIDE_test := bottom
+export PIN_CLOCK := clk
+export PIN_CLOCK_LAYER := M7
+export PIN_EDGE_MARGIN := 2
+export PIN_LAYER_H := M4 M6
+export PIN_LAYER_V := M5 M7
+
+export PDN_PIN_LAYER := M9
+export LAYER_RESISTANCE := M8 0.0084 M9 0.0089
+export PDN_RAIL_WIDTH := 0.018
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_SPACING := 0.072
+export PDN_M5_PITCH := 4.32
+export PDN_M5_OFFSET := 1.08
+export PDN_M6_WIDTH := 0.288
+export PDN_M6_SPACING := 0.096
+export PDN_M6_PITCH := 4.32
+export PDN_M6_OFFSET := 1.08
+export PDN_M7_WIDTH := 0.544
+export PDN_M7_SPACING := 0.128
+export PDN_M7_PITCH := 8.64
+export PDN_M7_OFFSET := 2.16
+export PDN_M8_WIDTH := 1.6
+export PDN_M8_SPACING := 10.9
+export PDN_M8_PITCH := 25
+export PDN_M8_OFFSET := 5
+export PDN_M9_WIDTH := 1.6
+export PDN_M9_SPACING := 10.9
+export PDN_M9_PITCH := 25
+export PDN_M9_OFFSET := 5
+
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# scan
+export SCAN_CLOCKS := clk reg_clk
+export SCAN_CHAIN_CLOCKS := clk clk clk reg_clk
+export SCAN_CHAIN_FIRST := 32
+export SCAN_MAX_LENGTH := 1500
+export SCAN_IN_PORT := scan_in
+export SCAN_OUT_PORT := scan_out
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_SYNC_FIRST := *meta_q*
+
+# placement
+export PLACE_DENSITY := 0.55
+export PLACE_SEED := 1
+export PLACE_SETUP_MARGIN := 0
+export ABSTRACT_SOURCE := place
+
+# equivalence
+export EQ_CLOCKS := clk reg_clk tck
+export EQ_BUDGET := 1800
+export EQ_EXTRA := control_rule: off
