@@ -11,7 +11,7 @@ export THREADS
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
 
-LEVEL_STAGES := synth floorplan scan global-place stitch place abstract ci-check netlist-check
+LEVEL_STAGES := synth floorplan scan global-place stitch place abstract ci-check netlist-check picture
 PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
@@ -55,7 +55,7 @@ else
 SETTINGS ?= flow/$(LEVEL).mk
 include $(SETTINGS)
 
-.PHONY: synth floorplan scan global-place stitch place abstract ci-check check-floorplan netlist-check equivalence early tcl FORCE
+.PHONY: synth floorplan scan global-place stitch place abstract ci-check check-floorplan netlist-check equivalence early picture tcl FORCE
 
 B := $(BUILD)/$(LEVEL)
 export RESULTS := $(abspath $(B))
@@ -144,6 +144,11 @@ early: $(B)/stitched.def
 	$(call run,early,signoff run signoff/$(LEVEL).toml --early $(B)/stitched.def)
 
 $(B)/stitched.def: $(B)/stitched.odb
+
+# placement picture of the level; the partition's is committed as doc/pme_part_placed.png
+picture: $(B)/place.def
+	PICTURE_DEF=$(B)/place.def PICTURE_PNG=$(abspath $(B))/placed.png PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+		klayout -zz -r scripts/picture.py
 
 # runs a script of one's own in the level's settings: make LEVEL=pme_part tcl TCL=file.tcl
 tcl:

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at SS with 5% OCV, 10% on the typical-only macros and the specification's
+uncertainty, with ideal clocks until the tree is built, so every figure here is an estimate. Hold before the tree is shown
+for reference; it is repaired after the tree. Overflow and DRC are given once global and detailed routing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - part-01
+     - 8393106
+     - ``pme_part``
+     - detailed placement
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - 45,089
+     - 6,859 cells, outline 183.2 x 146.9 um
+     - ``part-01.rst``
+   * - part-02
+     - 9b9f35d
+     - ``pme_part``
+     - detailed placement
+     - +20.4
+     - 0
+     - -6.6
+     - not run
+     - not run
+     - 37,149
+     - 12,683 with macros, outline 174.5 x 138.2 um, 54.1%
+     - ``part-02.rst``
+   * - top-01
+     - 9b9f35d
+     - ``pme_top``
+     - detailed placement
+     - +8.4
+     - 0
+     - -6.0
+     - not run
+     - not run
+     - 23,221 own
+     - 123,026 with partitions, outline 577.2 x 288.5 um
+     - ``top-01.rst``
