@@ -21,9 +21,10 @@ ifndef LEVEL
 
 all: place-part place-top
 
-# continuous integration: the partition through global placement and stitching with its checks and its proof, the
-# floorplan and scan targets of both placed levels, and the early constraint checks
-ci: ci-check-part equiv-part check-floorplan early-part early-top
+# continuous integration: sign-off of sources, bench, coverage and mutants, the partition through global placement and
+# stitching with its checks and its proof, the floorplan and scan targets of both placed levels, and the early checks
+ci:
+	scripts/ci.sh
 
 $(PART_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)
