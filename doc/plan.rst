@@ -267,7 +267,7 @@ flops are behind a gate. Idle engines and walkers stop their clocks and their ma
 Floorplan
 ---------
 
-The top is a 2:1 rectangle, about 520 x 260 um, with data flowing west to east. The four partitions stand in the corners,
+The top is a 2:1 rectangle, 577.2 x 288.5 um (see Sizes), with data flowing west to east. The four partitions stand in the corners,
 two at each end, with a 12 um channel between the northern and southern partition of each pair. The southwest partition is
 placed R0, northwest MX, southeast MY and northeast R180, so one abstract serves all four and every partition's signal pins face
 the centre region. The centre holds the eight banks in a north row and a south row of four, with pin edges facing a shared logic
@@ -276,29 +276,60 @@ the mouth of the west channel and match pins on the east edge at the mouth of th
 south edge of the centre region. The clock enters at the southwest corner and is carried on M6 and M7 to a tap point at the die
 centre, from which equal branches feed the four partition clock pins and the centre logic.
 
-In a partition, the four transition tables stand along the outer edges with their pin edges facing their engines, since the
-step loop runs from ``rd_out`` to ``addr_in``. Each class map sits beside its engine, and the window macro beside the walkers near
+In a partition, the four transition tables stand along the outer south edge with their pin edges facing their engines, since
+the step loop runs from ``rd_out`` to ``addr_in``. Two 84 um tables do not fit along the 138 um west edge, so all four stand
+on the south edge in mirrored pairs, each pair's pin edges facing the engine logic between them. Each class map sits beside
+its engine, and the window macro beside the walkers near
 the centre-facing edge. Partitions route M1 to M6 and bring VDD and VSS out on M6. The top routes signals to M7; M7 straps join
-the partitions' M6 pins, and M8 and M9 carry power from the bump array. The bumps form one array at a 50 um pitch, with VDD and VSS alternating in a checkerboard, so that bumps of one rail stand 71 um apart on the diagonals and 100 um apart along a row, and the drop is analysed with the bumps that the package really provides.
+the partitions' M6 pins, and M8 and M9 carry power from the bump array. The bumps form one array at a 50 um pitch, with VDD
+and VSS alternating in a checkerboard, so that bumps of one rail stand 71 um apart on the diagonals and 100 um apart along a
+row, and the drop is analysed with the bumps that the package really provides.
 
-.. list-table:: First estimate
+.. list-table:: Sizes
    :header-rows: 1
 
    * -
-     - Partition
-     - Top
-   * - Cells
+     - Partition, first estimate
+     - Partition, run part-02
+     - Top, first estimate
+     - Top, run top-01
+   * - Cells after synthesis
      - 24,000
+     - 37,149
      - 17,000 own
-   * - Cell area after scan, hold repair and taps
-     - about 4,200 um2
-     - about 3,100 um2
+     - 23,221 own
+   * - Flops
+     -
+     - 8,292
+     -
+     - 3,367
+   * - Cell area after synthesis
+     - about 3,600 um2
+     - 5,611 um2
+     - about 2,600 um2
+     -
+   * - Added by scan, repair, tree, hold buffers and taps
+     - about 600 um2
+     - 1,372 um2
+     - about 500 um2
+     -
    * - Macros
      - 6,146 um2
+     - 6,146 um2
      - 22,344 um2
+     - 22,344 um2 and four partitions
    * - Outline
      - about 156 x 124 um at 54%
+     - 174.5 x 138.2 um at 54.1%
      - about 520 x 260 um
+     - 577.2 x 288.5 um
+
+The partition outline is derived from the synthesized cell area, the scan flops' extra area, an 8% allowance for timing
+repair and the clock tree, 150 um2 of hold buffers at the macro inputs and the taps, together with the macros, at 54%
+utilization and the aspect ratio that the four tables need along the south edge. The top takes two partitions and a 12 um
+channel for its height, and twice that for its width. The hit pool depth was lowered to 4 after the first synthesis (45,089
+cells at depth 8), which is the lowest accepted value; the remaining excess over the estimate comes from the pools' position
+compares, the chunk slots and the two-word prefetch of each engine.
 
 Budgets
 -------
