@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # proves a level's netlist with scan equal to its RTL, scan held off. eqcheck refuses paths through links and inputs
 # in its working folder, so it runs in the real build folder with its inputs one folder below.
-# the RTL leaves some reads past the end of a vector open (x), so the job takes golden_x: dont_care, and the clock
-# gates that synthesis adds stand for the enables of their flops (clock_gates: as_enables), as its hints ask.
+# the clock gates that synthesis adds stand for the enables of their flops (clock_gates: as_enables), as its hints ask.
 set -euo pipefail
 level=$(realpath "$1")
 work=$level/eqcheck
@@ -33,7 +32,6 @@ verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: dont_care
 coarse_cells: true
 clock: [${clocks%, }]
 constants: {$SCAN_ENABLE_PORT: 0}
