@@ -157,3 +157,57 @@ tcl:
 endif
 
 FORCE:
+
+# own target checks
+# targets that sign-off does not measure. each prints one PASS or FAIL line a level and fails on a miss or when it
+# cannot run. the inputs can be set on the command line, for the routed layout once it exists.
+ifndef LEVEL
+.PHONY: check-targets check-slvt check-gating check-reset4 check-scan check-idle-enables
+
+CHECK_SLVT_PART ?= $(BUILD)/pme_part/place.def
+CHECK_SLVT_TOP ?= $(BUILD)/pme_top/place.def
+CHECK_GATING_PART ?= $(BUILD)/pme_part/place.v
+CHECK_GATING_TOP ?= $(BUILD)/pme_top/place.v
+CHECK_SCAN_NETLIST_PART ?= $(BUILD)/pme_part/stitched.v
+CHECK_SCAN_NETLIST_TOP ?= $(BUILD)/pme_top/stitched.v
+CHECK_SCAN_CHAINS_PART ?= $(BUILD)/pme_part/scan_chains.tsv
+CHECK_SCAN_CHAINS_TOP ?= $(BUILD)/pme_top/scan_chains.tsv
+CHECK_RTL ?= rtl
+CHECK_OUT ?= $(BUILD)/checks
+
+check-targets:
+	@status=0; \
+	for target in check-slvt check-gating check-reset4 check-scan check-idle-enables; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+check-slvt:
+	@status=0; \
+	scripts/check_slvt.py --level pme_part $(CHECK_SLVT_PART) || status=1; \
+	scripts/check_slvt.py --level pme_top $(CHECK_SLVT_TOP) || status=1; \
+	exit $$status
+
+check-gating:
+	@status=0; \
+	scripts/check_gating.py --level pme_part $(CHECK_GATING_PART) --lef $(CELL_LEFS) || status=1; \
+	scripts/check_gating.py --level pme_top $(CHECK_GATING_TOP) --lef $(CELL_LEFS) || status=1; \
+	exit $$status
+
+check-reset4:
+	@CHECK_OUT=$(CHECK_OUT)/reset4 KIT_DIR=$(KIT_DIR) scripts/check_reset4.sh $(CHECK_RTL)
+
+check-scan:
+	@status=0; \
+	scripts/check_scan.py --level pme_part --netlist $(CHECK_SCAN_NETLIST_PART) --chains $(CHECK_SCAN_CHAINS_PART) \
+		--cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v --out $(CHECK_OUT)/scan/pme_part \
+		|| status=1; \
+	scripts/check_scan.py --level pme_top --netlist $(CHECK_SCAN_NETLIST_TOP) --chains $(CHECK_SCAN_CHAINS_TOP) \
+		--block-netlist $(CHECK_SCAN_NETLIST_PART) --block-chains $(CHECK_SCAN_CHAINS_PART) \
+		--cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v --out $(CHECK_OUT)/scan/pme_top \
+		|| status=1; \
+	exit $$status
+
+check-idle-enables:
+	@CHECK_OUT=$(CHECK_OUT)/idle scripts/check_idle_enables.sh $(CHECK_RTL)
+endif
