@@ -391,7 +391,9 @@ Resets
      - Everything else
      - ``tdo`` 0
 
-Each reset may be applied alone, at any time. After a core reset ``POSITION`` and ``ENGINE_STATUS`` read 0. A core reset abandons the chunks in flight: the first beat to each engine after
+Each reset may be applied alone, at any time. After a core reset ``POSITION`` and ``ENGINE_STATUS`` read 0. At power-up
+``trst_n`` must be asserted with or before the release of ``rst_n``, because the TAP's BIST request holds the core in reset and
+has no value until the TAP is reset. ``tables_invalid`` has no reset and is unknown until the first table write or BIST run. A core reset abandons the chunks in flight: the first beat to each engine after
 it starts a chunk. No port accepts or offers a transfer while the logic behind it is in reset.
 
 Test access port and memory BIST
