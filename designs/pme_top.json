@@ -96,7 +96,8 @@
     "fakeram_256x128",
     "fakeram7_64x21",
     "fakeregfile_128x64",
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "pme_part"
   ],
   "platform": "asap7",
   "flow": {

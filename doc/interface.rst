@@ -274,7 +274,7 @@ Register port
 
 An access starts when ``reg_req`` is sampled high. The host holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until it
 samples ``reg_ack`` high, and then lowers ``reg_req`` for at least one cycle before the next access. ``reg_ack`` is high for one
-cycle. In that cycle ``reg_rdata`` holds the read data (0 after a write). Addresses are 32-bit word addresses. Unused addresses
+cycle. In that cycle ``reg_rdata`` holds the read data (0 after a write), and it keeps that value until the next ``reg_ack``. Addresses are 32-bit word addresses. Unused addresses
 read as 0 and ignore writes, and register bits outside the listed fields read as 0.
 
 An access crosses into the core domain and back, so it takes several ``reg_clk`` cycles. Every write is idempotent and no read

@@ -268,17 +268,25 @@ package pme_bench_pkg;
 
     bit reg_outstanding;
     bit ack_before;
+    logic [31:0] rdata_before;
+    int port_reset_age;
 
+    // reg_rdata is taken to hold the last answer between acknowledges. An answer that meets a register-port reset can
+    // still load without reg_ack, so the two cycles after a reset are not checked.
     task automatic register_reset_watch();
       forever begin
         @(posedge vif.reg_clk);
+        port_reset_age = vif.reg_rst_n ? port_reset_age + 1 : 0;
         if (started) begin
           if ((!vif.rst_n || !vif.reg_rst_n) && vif.reg_ack !== 1'b0) fail("reg_ack high during a reset");
           if (vif.reg_ack === 1'b1 && ack_before) fail("reg_ack high for more than one cycle");
           if (vif.reg_ack === 1'b1 && !ack_before && !reg_outstanding) fail("reg_ack without an access");
           if (vif.reg_ack === 1'b1 || !vif.reg_rst_n) reg_outstanding = 0;
+          if (vif.reg_ack !== 1'b1 && port_reset_age > 2 && vif.reg_rdata !== rdata_before)
+            fail($sformatf("reg_rdata changed from %h to %h without reg_ack", rdata_before, vif.reg_rdata));
         end
         ack_before = (vif.reg_ack === 1'b1);
+        rdata_before = vif.reg_rdata;
       end
     endtask
 
@@ -533,7 +541,13 @@ package pme_bench_pkg;
       repeat (count) @(posedge vif.clk);
     endtask
 
+    // Each reset is driven high before it falls, so that it has a falling edge from any start state. The test port
+    // has no clock at this time and is reset by that edge alone.
     task automatic start_up();
+      vif.rst_n = 1;
+      vif.reg_rst_n = 1;
+      vif.trst_n = 1;
+      #0.001;
       vif.rst_n = 0;
       vif.reg_rst_n = 0;
       vif.trst_n = 0;
@@ -547,7 +561,7 @@ package pme_bench_pkg;
       vif.reg_addr <= 0;
       vif.reg_wdata <= 0;
       tap_state = TAP_RESET;
-      #40.3;
+      #40.299;
       vif.trst_n = 1;
       #7.1;
       vif.reg_rst_n = 1;
@@ -579,6 +593,11 @@ package pme_bench_pkg;
       wait_cycles(quiet);
     endtask
 
+    // last WALKS_CUT read of each engine, and the reset epoch it belongs to
+    int cut_epoch[ENGINES];
+    int cut_seen[ENGINES];
+    int cut_chunks_seen[ENGINES];
+
     // engine registers against the model at idle
     task automatic check_engines(bit check_state = 1);
       bit [31:0] status;
@@ -609,6 +628,17 @@ package pme_bench_pkg;
             cut < HIT_QUEUE_DEPTH * model.cut_chunks[e])
           fail($sformatf("engine %0d WALKS_CUT %0d with %0d chunks flagged cut and a pool of %0d", e, cut,
                          model.cut_chunks[e], HIT_QUEUE_DEPTH));
+        if (cut_epoch[e] != model.epoch) begin
+          cut_epoch[e] = model.epoch;
+          cut_seen[e] = 0;
+          cut_chunks_seen[e] = 0;
+        end
+        if (cut < cut_seen[e] || (cut != 16'hffff &&
+            cut - cut_seen[e] < HIT_QUEUE_DEPTH * (model.cut_chunks[e] - cut_chunks_seen[e])))
+          fail($sformatf("engine %0d WALKS_CUT went from %0d to %0d while %0d more chunks were flagged cut", e,
+                         cut_seen[e], cut, model.cut_chunks[e] - cut_chunks_seen[e]));
+        cut_seen[e] = cut;
+        cut_chunks_seen[e] = model.cut_chunks[e];
       end
     endtask
 
@@ -978,6 +1008,10 @@ package pme_bench_pkg;
       check_engines();
     endtask
 
+    // m_match_ready held low in bursts until stopped
+    bit pressure_on;
+    bit pressure_idle;
+
     task automatic test_backpressure();
       pme_ruleset rules;
       bit fell;
@@ -1009,7 +1043,49 @@ package pme_bench_pkg;
       drain();
       ready_percent = 100;
       check_engines();
+
+      // walks that report in mid-path and go on while the records back up
+      rules = prefix_rules();
+      load_rules(rules);
+      drive_random = 1;
+      for (int e = 0; e < ENGINES; e++) send_flow(e, planted(rules, 1500, 40), 300);
+      pressure_on = 1;
+      pressure_idle = 0;
+      fork
+        begin
+          while (pressure_on) begin
+            ready_low = 1;
+            wait_cycles(pick(20, 200));
+            ready_low = 0;
+            wait_cycles(pick(5, 40));
+          end
+          pressure_idle = 1;
+        end
+      join_none
+      ready_percent = 60;
+      drain();
+      pressure_on = 0;
+      while (!pressure_idle) @(posedge vif.clk);
+      ready_percent = 100;
+      check_engines();
     endtask
+
+    // each rule is a prefix of the next, so one walk reports a match every four bytes
+    function automatic pme_ruleset prefix_rules();
+      pme_ruleset rules;
+      byte_queue_t text;
+      rules = new(1);
+      rules.group_base[0] = 'h500;
+      for (int i = 0; i < 4; i++) begin
+        text.delete();
+        text.push_back(8'hd0 + i);
+        for (int j = 0; j < 30; j++) text.push_back(pick(8'h20, 8'h7e));
+        for (int length = 3; length <= text.size(); length += 4)
+          void'(rules.add_bytes(slice(text, 0, length), 'h200 + 64 * i + length));
+      end
+      rules.build();
+      return rules;
+    endfunction
 
     // flows: split strings, end records without later bytes, one-byte chunks
     function automatic pme_ruleset flow_rules();
@@ -1040,7 +1116,9 @@ package pme_bench_pkg;
       pme_chunk c;
       pme_chunk full;
       int split;
+      int cut_engines[4];
       watchdog_ns = 90000.0;
+      cut_engines = '{3, 6, 8, 13};
       rules = flow_rules();
       load_rules(rules);
       drive_random = 1;
@@ -1099,9 +1177,12 @@ package pme_bench_pkg;
       expect_matches(c, 1, 21, 'h0103);
       c = send_chunk(6, rules.fill(5), 0);
 
-      // one-byte continued chunks with overlapping hits; the cut rule may apply
-      for (int i = 0; i < 160; i++) void'(send_chunk(3, slice(text_of("Zz"), i % 2, i % 2 + 1), 1));
-      c = send_chunk(3, rules.fill(30), 0);
+      // one-byte continued chunks with overlapping hits, on an engine of each partition; four chunk slots fill while
+      // walks wait, so the cut rule applies again and again and WALKS_CUT passes 128
+      foreach (cut_engines[k]) begin
+        for (int i = 0; i < 320; i++) void'(send_chunk(cut_engines[k], slice(text_of("Zz"), i % 2, i % 2 + 1), 1));
+        c = send_chunk(cut_engines[k], rules.fill(30), 0);
+      end
 
       // one-byte chunks with few hits are exact
       data = planted(rules, 200, 40);
@@ -1175,6 +1256,7 @@ package pme_bench_pkg;
       check_engines();
 
       test_stuck(rules);
+      test_stuck_held(rules);
       check_reset_registers();
     endtask
 
@@ -1314,6 +1396,59 @@ package pme_bench_pkg;
       c = send_chunk(3, more, 0);
       c.expect_cut = 0;
       expect_matches(c, kept);
+      drain();
+      check_engines();
+    endtask
+
+    // Engines 1 to 3 get stuck while the records of engine 0 back up and hold a walker of their partition. A held
+    // walker does not change the stuck rule, so each is still cut on time.
+    task automatic test_stuck_held(pme_ruleset rules);
+      byte_queue_t data;
+      byte_queue_t more;
+      bit [31:0] status;
+      pme_chunk stuck[3];
+      int rounds[3];
+      int cut_walks;
+      int chunks;
+      longint unsigned last;
+      longint unsigned hold_end;
+      ready_low = 1;
+      status = 0;
+      for (chunks = 0; chunks < 30 && status[11:8] == 0; chunks++) begin
+        data = rules.fill(8);
+        append(data, text_of("Qc"));
+        void'(send_chunk(0, data, 1));
+        wait_cycles(200);
+        reg_read(engine_address(0, 'h441), status);
+      end
+      if (status[11:8] == 0) fail($sformatf("engine 0: no walk held in the pool after %0d matches with m_match_ready low", chunks));
+
+      data = rules.fill(10);
+      repeat (12) append(data, text_of("Zz"));
+      foreach (stuck[k]) begin
+        stuck[k] = send_chunk(k + 1, data, 1);
+        model.stall_cut(k + 1, rounds[k], cut_walks);
+      end
+      last = 0;
+      foreach (stuck[k]) begin
+        while (stuck[k].last_cycle == 0) @(posedge vif.clk);
+        if (stuck[k].last_cycle > last) last = stuck[k].last_cycle;
+      end
+      // records flow again 600 cycles before the first cut is due
+      hold_end = last + CUT_CYCLES - 600;
+      while (cycle < hold_end) @(posedge vif.clk);
+      ready_low = 0;
+      foreach (stuck[k]) begin
+        while (!stuck[k].ended && cycle < stuck[k].last_cycle + rounds[k] * (CUT_CYCLES + CUT_MARGIN)) @(posedge vif.clk);
+        if (!stuck[k].ended)
+          fail($sformatf("engine %0d: no end record %0d cycles after the last beat of a stuck chunk, with %0d rounds to cut while a walker was held",
+                         k + 1, cycle - stuck[k].last_cycle, rounds[k]));
+      end
+
+      repeat (10) append(more, text_of("Zz"));
+      append(more, rules.fill(8));
+      foreach (stuck[k]) void'(send_chunk(k + 1, more, 0));
+      void'(send_chunk(0, rules.fill(8), 0));
       drain();
       check_engines();
     endtask
@@ -1471,6 +1606,25 @@ package pme_bench_pkg;
       for (int e = 0; e < ENGINES; e++) send_flow(e, workload_flow(rules, 1024), 512);
       drain();
       check_engines();
+
+      // a second run over loaded tables must start every march afresh
+      tap_instruction(IR_MBIST_CTRL);
+      tap_dr(1, 1, captured);
+      request_ns = tap_update_ns + 5.0;
+      bist_window = 1;
+      model.core_reset();
+      tap_instruction(IR_MBIST_STATUS);
+      captured = 0;
+      for (polls = 0; polls < 200 && captured[0] !== 1'b1; polls++) tap_dr(2, 0, captured);
+      if (captured[1:0] !== 2'b01)
+        fail($sformatf("MBIST_STATUS %b at the end of a second run, expected 01", captured[1:0]));
+      $display("second BIST done after %0.0f ns", $realtime - request_ns);
+      tap_instruction(IR_MBIST_CTRL);
+      tap_dr(1, 0, captured);
+      wait_cycles(60);
+      bist_window = 0;
+      model.bist_run(0);
+      reg_check(REG_STATUS);
 
       // a core reset clears the results
       vif.rst_n = 0;
