@@ -211,3 +211,44 @@ check-scan:
 check-idle-enables:
 	@CHECK_OUT=$(CHECK_OUT)/idle scripts/check_idle_enables.sh $(CHECK_RTL)
 endif
+
+# own timing and power checks
+# flat timing at each corner, power in the workload's windows and static drop on each rail. each prints a PASS or
+# FAIL line and fails on a miss or when it cannot run.
+ifndef LEVEL
+.PHONY: check-flat-timing check-power check-ir
+
+CHECK_THREADS ?= 4
+CHECK_PNR = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_init -no_splash -exit
+CHECK_MACROS := fakeram_256x128 fakeram7_64x21 fakeregfile_128x64 fakeram7_256x256
+CHECK_PART_VIEWS ?= $(BUILD)/pme_part/abstract
+CHECK_TIMING_LIMITS ?=
+check_flat_timing = scripts/check_flat_timing.py --corner $(1) --pnr "$(CHECK_PNR)" --libs $(LIBS_$(1)) \
+	--extract-libs $(LIBS_SS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --macros $(CHECK_MACROS) \
+	--kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) --build $(BUILD) \
+	--part-lib $(CHECK_PART_VIEWS)/pme_part_$(2).lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
+	--out $(CHECK_OUT)/flat/$(1) $(CHECK_TIMING_LIMITS)
+
+check-flat-timing:
+	@status=0; \
+	$(call check_flat_timing,SS,ss) || status=1; \
+	$(call check_flat_timing,FF,ff) || status=1; \
+	exit $$status
+
+CHECK_POWER_LIMITS ?=
+check-power:
+	@scripts/check_power.py --pnr "$(CHECK_PNR)" --libs $(LIBS_SS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
+		--kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) --build $(BUILD) \
+		--part-lib $(CHECK_PART_VIEWS)/pme_part_ss.lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
+		--spef-dir $(CHECK_OUT)/flat --out $(CHECK_OUT)/power --threads $(CHECK_THREADS) $(CHECK_POWER_LIMITS)
+
+# the drop takes the full-load power that check-power writes, and the top's power layers get the flow's resistance
+CHECK_IR_LIMITS ?=
+CHECK_LAYER_RESISTANCE := $(shell sed -n 's/^export LAYER_RESISTANCE := //p' flow/pme_top.mk)
+check-ir:
+	@scripts/check_ir.py --pnr "$(CHECK_PNR)" --libs $(LIBS_SS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
+		--macros $(CHECK_MACROS) --kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) \
+		--layer-resistance "$(CHECK_LAYER_RESISTANCE)" --build $(BUILD) \
+		--part-lib $(CHECK_PART_VIEWS)/pme_part_ss.lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
+		--power $(CHECK_OUT)/power --spef-dir $(CHECK_OUT)/flat --out $(CHECK_OUT)/ir $(CHECK_IR_LIMITS)
+endif
