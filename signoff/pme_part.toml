@@ -4,6 +4,8 @@ patience = 2
 
 [files]
 synth = "build/pme_part/synth/synth.v"
+def = "build/pme_part/final.def"
+gds = "build/pme_part/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +33,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL declares the ports and ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["node_rsp_data[0]", "node_rsp_data[1]", "node_rsp_data[2]", "node_rsp_data[3]", "node_rsp_data[4]", "node_rsp_data[5]", "node_rsp_data[6]", "node_rsp_data[7]", "node_rsp_data[8]", "node_rsp_data[9]", "node_rsp_data[128]", "node_rsp_data[129]", "node_rsp_data[130]", "node_rsp_data[131]", "node_rsp_data[132]", "node_rsp_data[133]", "node_rsp_data[134]", "node_rsp_data[135]", "node_rsp_data[136]", "node_rsp_data[137]"]
+reason = "bits 9 to 0 of each node are reserved in both node types, so no walker reads them"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes from a flop at the top, so test mode has no synchronizer to bypass inside it"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
@@ -42,3 +54,8 @@ model = ["tb/macros/fakeram7_64x21.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+# the top bench that tests the partition where it stands also simulates the banks
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.v"]
