@@ -3,6 +3,7 @@ PNR_TOOL := laypnr
 EQCHECK_TOOL := eqcheck
 SIM_TOOL := poppy
 VIEW_TOOL := openroad
+LAYOUT_TOOL := klayout
 
 # every run uses the same thread count, so results repeat
 THREADS := 8
@@ -10,3 +11,4 @@ THREADS := 8
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 EQUIV = tools/eqcheck.sh
+LAYOUT_SCRIPT = $(LAYOUT_TOOL) -zz -r
