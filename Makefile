@@ -11,7 +11,8 @@ export THREADS
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
 
-LEVEL_STAGES := synth floorplan scan global-place stitch place abstract ci-check netlist-check picture
+LEVEL_STAGES := synth floorplan scan global-place stitch place cts global-route route final gds abstract ci-check netlist-check \
+                picture
 PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
@@ -56,15 +57,19 @@ else
 SETTINGS ?= flow/$(LEVEL).mk
 include $(SETTINGS)
 
-.PHONY: synth floorplan scan global-place stitch place abstract ci-check check-floorplan netlist-check equivalence early picture tcl FORCE
+.PHONY: synth floorplan scan global-place stitch place cts global-route route final gds abstract ci-check check-floorplan \
+        netlist-check equivalence early picture tcl FORCE
 
 B := $(BUILD)/$(LEVEL)
 export RESULTS := $(abspath $(B))
 export REPORTS := $(abspath $(B)/reports)
 export LIBS := $(LIBS_SS)
-export MACRO_LIBS := $(call kit_macro_libs,$(MACROS)) $(BLOCK_LIBS)
+export KIT_MACRO_LIBS := $(call kit_macro_libs,$(MACROS))
+export MACRO_LIBS := $(KIT_MACRO_LIBS) $(BLOCK_LIBS)
+export LIBS_SS LIBS_TT LIBS_FF BLOCK_LIBS_SS BLOCK_LIBS_FF
 export MACRO_LEFS := $(call kit_macro_lefs,$(MACROS)) $(BLOCK_LEFS)
-export RTL_FILES TECH_LEF CELL_LEFS DONT_USE CLOCK_GATE_CELL SITE TAP_CELL TRACKS_TCL RC_TCL
+export RTL_FILES TECH_LEF CELL_LEFS DONT_USE CLOCK_GATE_CELL SITE TAP_CELL TRACKS_TCL RC_TCL RCX_RULES KIT_GDS KIT_LAYER_MAP \
+       BLOCK_GDS FILL_CELLS GDS_ALLOW_EMPTY
 
 # a stage's sum holds the checksums of its input files and of its settings. it is rewritten only when they change,
 # so a stage runs again when the content of an input changes, not when a file is merely touched.
@@ -94,7 +99,7 @@ $(B)/synth/synth.v: $(B)/sums/synth
 	$(call run,synth,SYNTH_OUT=$(B)/synth $(SYNTH))
 
 $(B)/sums/floorplan: $(B)/synth/synth.v FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) $(BLOCK_LEFS) $(FLOORPLAN_TCL),FP_% PIN_% PDN_% TAP_% %_ROUTING_LAYER $(STAGE_VARS))
+	$(call checksum,$^ $(STAGE_SCRIPTS) $(BLOCK_LEFS) $(FLOORPLAN_TCL),FP_% PIN_% PDN_% TAP_% BUMP_% %_ROUTING_LAYER $(STAGE_VARS))
 $(B)/floorplan.odb: $(B)/sums/floorplan
 	$(call run,floorplan,NETLIST=$(B)/synth/synth.v $(PNR) $(FLOORPLAN_TCL))
 
@@ -118,10 +123,44 @@ $(B)/sums/place: $(B)/stitched.odb FORCE
 $(B)/place.odb: $(B)/sums/place
 	$(call run,detail_place,$(PNR) flow/detail_place.tcl)
 
+# after the tree every stage times the slow and the fast corner together
+cts: $(B)/cts.odb
+global-route: $(B)/global_route.odb
+route: $(B)/route.odb
+final: $(B)/final.odb
+gds: $(B)/final.gds
+POST_CTS := TIMING_CORNERS="SS FF"
+
+$(B)/sums/cts: $(B)/place.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/cts.tcl,CTS_% ROUTE_CLOCK_LAYERS FP_MACRO_HALO %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/cts.odb: $(B)/sums/cts
+	$(call run,cts,$(POST_CTS) $(PNR) flow/cts.tcl)
+
+$(B)/sums/global_route: $(B)/cts.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/global_route.tcl,ROUTE_% CTS_WIRE_LAYER %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/global_route.odb: $(B)/sums/global_route
+	$(call run,global_route,$(POST_CTS) $(PNR) flow/global_route.tcl)
+
+$(B)/sums/route: $(B)/global_route.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/detail_route.tcl,ROUTE_% %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/route.odb: $(B)/sums/route
+	$(call run,detail_route,$(POST_CTS) $(PNR) flow/detail_route.tcl)
+
+$(B)/sums/final: $(B)/route.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/final.tcl,FILL_% RCX_RULES $(STAGE_VARS))
+$(B)/final.odb: $(B)/sums/final
+	$(call run,final,$(POST_CTS) $(PNR) flow/final.tcl)
+
+# the layout streamed with the kit's cells, and with the partitions' own streams at the top
+$(B)/sums/gds: $(B)/final.odb FORCE
+	$(call checksum,$^ flow/gds.py $(BLOCK_GDS) flow/kit.mk,GDS_% KIT_% $(STAGE_VARS))
+$(B)/final.gds: $(B)/sums/gds
+	$(call run,gds,GDS_DEF=$(B)/final.def GDS_OUT=$(B)/final.gds $(LAYOUT_SCRIPT) flow/gds.py)
+
 # views of the level for the one above: a LEF and one timing model a corner, each written in a session of its own
 abstract: $(B)/abstract/$(DESIGN).lef
 $(B)/sums/abstract: $(B)/$(ABSTRACT_SOURCE).odb FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) flow/abstract.tcl,ABSTRACT_% $(STAGE_VARS))
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/abstract.tcl,ABSTRACT_% RCX_RULES $(STAGE_VARS))
 $(B)/abstract/$(DESIGN).lef: $(B)/sums/abstract
 	$(call run,abstract_ss,CORNER=SS $(PNR) flow/abstract.tcl)
 	$(call run,abstract_tt,CORNER=TT LIBS="$(LIBS_TT)" $(PNR) flow/abstract.tcl)
@@ -149,7 +188,7 @@ $(B)/stitched.def: $(B)/stitched.odb
 # placement picture of the level; the partition's is committed as doc/pme_part_placed.png
 picture: $(B)/place.def
 	PICTURE_DEF=$(B)/place.def PICTURE_PNG=$(abspath $(B))/placed.png PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
-		klayout -zz -r scripts/picture.py
+		$(LAYOUT_SCRIPT) scripts/picture.py
 
 # runs a script of one's own in the level's settings: make LEVEL=pme_part tcl TCL=file.tcl
 tcl:

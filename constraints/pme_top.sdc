@@ -126,9 +126,10 @@ set_input_delay {*}$reg -min 0 -add_delay $test_controls
 # asynchronous resets
 # rst_n, reg_rst_n and trst_n assert at any time; only their release is timed, against the clock of the flops that they
 # reset, and each is bounded by one period of that clock counted without the tree. rst_n has no budget in the
-# specification and arrives at the start of the period; the others keep their port budgets above. none has a hold
-# check, because a reset synchronizer or the TAP's own reset takes it.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# specification and arrives at the start of the period at the clock port, not at the registers' mean arrival, because
+# its bound also covers the gating of s_axis_tready and m_match_valid, whose output budgets count no tree. the others
+# keep their port budgets above. none has a hold check, because a reset synchronizer or the TAP's own reset takes it.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is bounded and has no hold check, for the reason given for rst_n

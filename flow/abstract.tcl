@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::sdc_port_drivers 0
+set ::clock_tree_built 1
 load_design $results/$::env(ABSTRACT_SOURCE).odb
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # one corner in this session, so the model takes only its own delays
 file mkdir $results/abstract

@@ -147,8 +147,7 @@ foreach names $south_groups {
     set low $end
     incr placed [llength $names]
 }
-set clock_x [expr {$edge_margin + 2}]
-place_pin -pin_name $::env(PIN_CLOCK) -layer $::env(PIN_CLOCK_LAYER) -location [list $clock_x 0] -force_to_die_boundary
+place_pin -pin_name $::env(PIN_CLOCK) -layer $::env(PIN_CLOCK_LAYER) -location [list $edge_margin 0] -force_to_die_boundary
 incr placed
 set ports [llength [get_ports *]]
 if {$placed != $ports} {
@@ -187,6 +186,115 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+
+# the clock pin moves to the first gap between the M7 straps, so that its wire can rise on M7 over the southwest
+# partition without a detour to M6, where the partition's own supply pins lie
+set edges {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::env(PIN_CLOCK_LAYER)} {
+                lappend edges [list [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}]]
+            }
+        }
+    }
+}
+set clock_x ""
+set gap_start $edge_margin
+foreach strap [lsort -real -index 0 -unique $edges] {
+    lassign $strap low high
+    if {$low - $gap_start >= $::env(PIN_CLOCK_GAP)} {
+        set clock_x [expr {($gap_start + $low) / 2.0}]
+        break
+    }
+    set gap_start [expr {max($gap_start, $high)}]
+}
+if {$clock_x eq ""} {
+    error "floorplan: no gap of $::env(PIN_CLOCK_GAP) um between the $::env(PIN_CLOCK_LAYER) straps for the clock pin"
+}
+place_pin -pin_name $::env(PIN_CLOCK) -layer $::env(PIN_CLOCK_LAYER) -location [list $clock_x 0] -force_to_die_boundary
+
+# bumps
+# one array at BUMP_PITCH with VDD and VSS alternating in a checkerboard. it is set on the M9 and M8 straps so that each
+# bump's pad covers a strap of its own net in both directions; its position is a quarter of the strap pitch from a
+# VDD strap and from a VSS strap. each bump feeds its net at three points along the M9 strap under its pad.
+proc strap_centres {net layer} {
+    set centres {}
+    foreach swire [[$::block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+            if {$layer eq "M9"} {
+                lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}]
+            } else {
+                lappend centres [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $::dbu}]
+            }
+        }
+    }
+    lsort -real -unique $centres
+}
+set pitch $::env(BUMP_PITCH)
+set step $::env(PDN_M9_PITCH)
+set reach [expr {$step / 4.0}]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set straps [dict create VDD [strap_centres VDD M9] VSS [strap_centres VSS M9]]
+
+# the array is centred on the die as far as the straps allow, and moved by a strap pitch where an edge bump misses
+proc bump_sources {columns rows} {
+    global straps reach die_width die_height
+    set sources {}
+    foreach x $columns column [lsearch -all $columns *] {
+        foreach y $rows row [lsearch -all $rows *] {
+            set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+            set strap ""
+            foreach centre [dict get $straps $net] {
+                if {abs($centre - $x) <= $::env(BUMP_PAD) / 2.0} {
+                    set strap $centre
+                }
+            }
+            if {$strap eq "" || $x < $::env(BUMP_MARGIN) || $x > $die_width - $::env(BUMP_MARGIN) ||
+                $y < $::env(BUMP_MARGIN) || $y > $die_height - $::env(BUMP_MARGIN)} {
+                return {}
+            }
+            foreach offset [list [expr {-$reach}] 0 $reach] {
+                lappend sources [list $net M9 $strap [expr {$y + $offset}]]
+            }
+        }
+    }
+    return $sources
+}
+set axes {}
+foreach {layer length} [list M9 $die_width M8 $die_height] {
+    set first [lindex [strap_centres VDD $layer] 0]
+    set count [expr {int(floor(($length - 2 * $::env(BUMP_MARGIN)) / $pitch)) + 1}]
+    set start [expr {($length - ($count - 1) * $pitch) / 2.0}]
+    set start [expr {$first + $reach + round(($start - $first - $reach) / $step) * $step}]
+    set candidates {}
+    foreach shift {0 -1 1} {
+        lappend candidates [lmap index [lsearch -all [lrepeat $count x] x] { expr {$start + $shift * $step + $index * $pitch} }]
+    }
+    lappend axes $candidates
+}
+set sources {}
+foreach columns [lindex $axes 0] {
+    foreach rows [lindex $axes 1] {
+        if {![llength $sources]} {
+            set sources [bump_sources $columns $rows]
+        }
+    }
+}
+if {![llength $sources]} {
+    error "floorplan: no bump array of pitch $pitch puts a strap of its own net under every pad"
+}
+set file [open $results/bumps.tsv w]
+puts $file "net\tlayer\tx\ty"
+foreach source $sources {
+    puts $file [format "%s\t%s\t%.3f\t%.3f" {*}$source]
+}
+set bumps [expr {[llength $sources] / 3}]
+close $file
+puts "floorplan: $bumps bumps at $pitch um"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 save_stage floorplan

@@ -30,3 +30,13 @@ SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_R
 TRACKS_TCL := $(KIT_DIR)/openRoad/make_tracks.tcl
 RC_TCL := $(KIT_DIR)/setRC.tcl
+
+# extraction rules, and the cells' layouts and the layer map for the stream
+RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
+KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+           $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+           $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LAYER_MAP := $(KIT_DIR)/KLayout/asap7.lyt
+# the fake memories ship no layout and stay empty cells in the stream
+GDS_ALLOW_EMPTY := fake.*
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -9,8 +9,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# the stages after the tree time the slow and the fast corner together, each with its own cells and partition views;
+# the kit's macros have one view, which serves both
+if {[info exists ::env(TIMING_CORNERS)] && $::env(TIMING_CORNERS) ne ""} {
+    define_corners {*}[string tolower $::env(TIMING_CORNERS)]
+    foreach corner $::env(TIMING_CORNERS) {
+        set block_libs [expr {[info exists ::env(BLOCK_LIBS_$corner)] ? $::env(BLOCK_LIBS_$corner) : ""}]
+        foreach lib [concat $::env(LIBS_$corner) $::env(KIT_MACRO_LIBS) $block_libs] {
+            read_liberty -corner [string tolower $corner] $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # reads the design from a netlist or from the database of an earlier stage, then its constraints

@@ -46,6 +46,8 @@ export PDN_M5_WIDTH := 0.12
 export PDN_M5_SPACING := 0.072
 export PDN_M5_PITCH := 4.32
 export PDN_M5_OFFSET := 1.08
+export PDN_MACRO_M5_PITCH := 1.08
+export PDN_MACRO_M5_OFFSET := 0.27
 export PDN_M6_WIDTH := 0.288
 export PDN_M6_SPACING := 0.096
 export PDN_M6_PITCH := 4.32
@@ -72,4 +74,29 @@ export PLACE_SETUP_MARGIN := 0
 # equivalence
 export EQ_CLOCKS := clk
 export EQ_BUDGET := 1800
-export ABSTRACT_SOURCE := place
+export ABSTRACT_SOURCE := final
+
+# clock tree
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW := 30
+export CTS_MAX_SLEW := 65
+export CTS_CLUSTER_SIZE := 32
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_NDR := root_only
+export CTS_SETUP_MARGIN := 0
+export CTS_HOLD_MARGIN := 6
+export CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_MACRO_LEVELS := 1
+export CTS_OPTIONS :=
+export CTS_PARTITIONS :=
+
+# routing
+# hold is repaired with a few picoseconds in hand, because the partition's flops are later timed flat with the top
+export ROUTE_ADJUSTMENT := M2-M6 0.25
+export ROUTE_CLOCK_LAYERS := M2-M6
+export ROUTE_SETUP_MARGIN := 0
+export ROUTE_HOLD_MARGIN := 5
+export ROUTE_CASE_PORTS := scan_en test_mode bist_en
+export ROUTE_SLEW_MARGIN := 20

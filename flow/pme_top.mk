@@ -2,7 +2,10 @@ export DESIGN := pme_top
 export SDC := constraints/pme_top.sdc
 MACROS := fakeram7_256x256
 PART_VIEWS := $(BUILD)/pme_part/abstract
-BLOCK_LIBS := $(PART_VIEWS)/pme_part_ss.lib
+BLOCK_LIBS_SS := $(PART_VIEWS)/pme_part_ss.lib
+BLOCK_LIBS_FF := $(PART_VIEWS)/pme_part_ff.lib
+BLOCK_LIBS := $(BLOCK_LIBS_SS)
+BLOCK_GDS := $(BUILD)/pme_part/final.gds
 BLOCK_LEFS := $(PART_VIEWS)/pme_part.lef
 
 # synthesis
@@ -39,6 +42,7 @@ export PIN_SIDE_register := bottom
 export PIN_SIDE_test := bottom
 export PIN_CLOCK := clk
 export PIN_CLOCK_LAYER := M7
+export PIN_CLOCK_GAP := 4
 export PIN_EDGE_MARGIN := 2
 export PIN_LAYER_H := M4 M6
 export PIN_LAYER_V := M5 M7
@@ -67,6 +71,10 @@ export PDN_M9_SPACING := 10.9
 export PDN_M9_PITCH := 25
 export PDN_M9_OFFSET := 5
 
+export BUMP_PITCH := 50
+export BUMP_PAD := 16
+export BUMP_MARGIN := 10
+
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
@@ -84,7 +92,41 @@ export SCAN_SYNC_FIRST := *meta_q*
 export PLACE_DENSITY := 0.55
 export PLACE_SEED := 1
 export PLACE_SETUP_MARGIN := 0
-export ABSTRACT_SOURCE := place
+export ABSTRACT_SOURCE := final
+
+# clock tree
+# the tree below is built for the top's own registers; the trunk from the port to the die centre and the equal
+# branches to the partitions are added after it, on the partitions' LEF pins and their slow timing view
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW := 30
+export CTS_MAX_SLEW := 65
+export CTS_CLUSTER_SIZE := 32
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_NDR := root_only
+export CTS_SETUP_MARGIN := 0
+export CTS_HOLD_MARGIN := 6
+export CTS_MACRO_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_MACRO_LEVELS := 1
+export CTS_OPTIONS :=
+export CTS_PARTITIONS := pme_part
+export CTS_PARTITION_CLOCK := clk
+export CTS_PARTITION_LIB := $(BLOCK_LIBS_SS)
+export CTS_TRUNK_PORT := clk
+export CTS_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_TRUNK_STEP := 150
+export CTS_BALANCE_ROUNDS := 12
+export CTS_BALANCE_STEP := 30
+
+# routing
+# trunk nets, which reach no register or macro pin, are held to M6 and M7
+export ROUTE_ADJUSTMENT := M2-M7 0.25
+export ROUTE_CLOCK_LAYERS := M6-M7
+export ROUTE_SETUP_MARGIN := 0
+export ROUTE_HOLD_MARGIN := 5
+export ROUTE_CASE_PORTS := scan_en test_mode
+export ROUTE_SLEW_MARGIN := 20
 
 # equivalence
 export EQ_CLOCKS := clk reg_clk tck

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow. Slack is at SS with 5% OCV, 10% on the typical-only macros and the specification's
 uncertainty, with ideal clocks until the tree is built, so every figure here is an estimate. Hold before the tree is shown
-for reference; it is repaired after the tree. Overflow and DRC are given once global and detailed routing run.
+for reference; it is repaired after the tree. After the tree, slack and hold are the worst of SS and FF on the flow's own
+extraction of the routed layout. Overflow and DRC are given once global and detailed routing run.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +57,27 @@ for reference; it is repaired after the tree. Overflow and DRC are given once gl
      - 23,221 own
      - 123,026 with partitions, outline 577.2 x 288.5 um
      - ``top-01.rst``
+   * - part-03
+     - cffc535
+     - ``pme_part``
+     - GDS and abstract
+     - +35.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 46,278
+     - 7,104 cells, outline 174.5 x 140.4 um, 56.1%
+     - ``part-03.rst``
+   * - top-02
+     - cffc535
+     - ``pme_top``
+     - GDS
+     - +4.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 39,603 own
+     - 4,907 own cells, outline 585.8 x 292.8 um
+     - ``top-02.rst``

@@ -4,6 +4,66 @@ patience = 4
 
 [files]
 synth = "build/pme_top/synth/synth.v"
+def = "build/pme_top/final.def"
+gds = "build/pme_top/final.gds"
+
+[power]
+# the bumps' feed points on the M9 straps under their pads, as flow/floorplan_top.tcl writes them to
+# build/pme_top/bumps.tsv: 72 bumps at 50 um, VDD and VSS alternating, three points along the strap under each pad
+sources.VDD = [["M9", 18.580, 18.580], ["M9", 18.580, 24.830], ["M9", 18.580, 31.080], ["M9", 18.580, 118.580],
+    ["M9", 18.580, 124.830], ["M9", 18.580, 131.080], ["M9", 18.580, 218.580], ["M9", 18.580, 224.830],
+    ["M9", 18.580, 231.080], ["M9", 68.580, 68.580], ["M9", 68.580, 74.830], ["M9", 68.580, 81.080],
+    ["M9", 68.580, 168.580], ["M9", 68.580, 174.830], ["M9", 68.580, 181.080], ["M9", 68.580, 268.580],
+    ["M9", 68.580, 274.830], ["M9", 68.580, 281.080], ["M9", 118.580, 18.580], ["M9", 118.580, 24.830],
+    ["M9", 118.580, 31.080], ["M9", 118.580, 118.580], ["M9", 118.580, 124.830], ["M9", 118.580, 131.080],
+    ["M9", 118.580, 218.580], ["M9", 118.580, 224.830], ["M9", 118.580, 231.080], ["M9", 168.580, 68.580],
+    ["M9", 168.580, 74.830], ["M9", 168.580, 81.080], ["M9", 168.580, 168.580], ["M9", 168.580, 174.830],
+    ["M9", 168.580, 181.080], ["M9", 168.580, 268.580], ["M9", 168.580, 274.830], ["M9", 168.580, 281.080],
+    ["M9", 218.580, 18.580], ["M9", 218.580, 24.830], ["M9", 218.580, 31.080], ["M9", 218.580, 118.580],
+    ["M9", 218.580, 124.830], ["M9", 218.580, 131.080], ["M9", 218.580, 218.580], ["M9", 218.580, 224.830],
+    ["M9", 218.580, 231.080], ["M9", 268.580, 68.580], ["M9", 268.580, 74.830], ["M9", 268.580, 81.080],
+    ["M9", 268.580, 168.580], ["M9", 268.580, 174.830], ["M9", 268.580, 181.080], ["M9", 268.580, 268.580],
+    ["M9", 268.580, 274.830], ["M9", 268.580, 281.080], ["M9", 318.580, 18.580], ["M9", 318.580, 24.830],
+    ["M9", 318.580, 31.080], ["M9", 318.580, 118.580], ["M9", 318.580, 124.830], ["M9", 318.580, 131.080],
+    ["M9", 318.580, 218.580], ["M9", 318.580, 224.830], ["M9", 318.580, 231.080], ["M9", 368.580, 68.580],
+    ["M9", 368.580, 74.830], ["M9", 368.580, 81.080], ["M9", 368.580, 168.580], ["M9", 368.580, 174.830],
+    ["M9", 368.580, 181.080], ["M9", 368.580, 268.580], ["M9", 368.580, 274.830], ["M9", 368.580, 281.080],
+    ["M9", 418.580, 18.580], ["M9", 418.580, 24.830], ["M9", 418.580, 31.080], ["M9", 418.580, 118.580],
+    ["M9", 418.580, 124.830], ["M9", 418.580, 131.080], ["M9", 418.580, 218.580], ["M9", 418.580, 224.830],
+    ["M9", 418.580, 231.080], ["M9", 468.580, 68.580], ["M9", 468.580, 74.830], ["M9", 468.580, 81.080],
+    ["M9", 468.580, 168.580], ["M9", 468.580, 174.830], ["M9", 468.580, 181.080], ["M9", 468.580, 268.580],
+    ["M9", 468.580, 274.830], ["M9", 468.580, 281.080], ["M9", 518.580, 18.580], ["M9", 518.580, 24.830],
+    ["M9", 518.580, 31.080], ["M9", 518.580, 118.580], ["M9", 518.580, 124.830], ["M9", 518.580, 131.080],
+    ["M9", 518.580, 218.580], ["M9", 518.580, 224.830], ["M9", 518.580, 231.080], ["M9", 568.580, 68.580],
+    ["M9", 568.580, 74.830], ["M9", 568.580, 81.080], ["M9", 568.580, 168.580], ["M9", 568.580, 174.830],
+    ["M9", 568.580, 181.080], ["M9", 568.580, 268.580], ["M9", 568.580, 274.830], ["M9", 568.580, 281.080]]
+sources.VSS = [["M9", 31.080, 68.580], ["M9", 31.080, 74.830], ["M9", 31.080, 81.080], ["M9", 31.080, 168.580],
+    ["M9", 31.080, 174.830], ["M9", 31.080, 181.080], ["M9", 31.080, 268.580], ["M9", 31.080, 274.830],
+    ["M9", 31.080, 281.080], ["M9", 81.080, 18.580], ["M9", 81.080, 24.830], ["M9", 81.080, 31.080],
+    ["M9", 81.080, 118.580], ["M9", 81.080, 124.830], ["M9", 81.080, 131.080], ["M9", 81.080, 218.580],
+    ["M9", 81.080, 224.830], ["M9", 81.080, 231.080], ["M9", 131.080, 68.580], ["M9", 131.080, 74.830],
+    ["M9", 131.080, 81.080], ["M9", 131.080, 168.580], ["M9", 131.080, 174.830], ["M9", 131.080, 181.080],
+    ["M9", 131.080, 268.580], ["M9", 131.080, 274.830], ["M9", 131.080, 281.080], ["M9", 181.080, 18.580],
+    ["M9", 181.080, 24.830], ["M9", 181.080, 31.080], ["M9", 181.080, 118.580], ["M9", 181.080, 124.830],
+    ["M9", 181.080, 131.080], ["M9", 181.080, 218.580], ["M9", 181.080, 224.830], ["M9", 181.080, 231.080],
+    ["M9", 231.080, 68.580], ["M9", 231.080, 74.830], ["M9", 231.080, 81.080], ["M9", 231.080, 168.580],
+    ["M9", 231.080, 174.830], ["M9", 231.080, 181.080], ["M9", 231.080, 268.580], ["M9", 231.080, 274.830],
+    ["M9", 231.080, 281.080], ["M9", 281.080, 18.580], ["M9", 281.080, 24.830], ["M9", 281.080, 31.080],
+    ["M9", 281.080, 118.580], ["M9", 281.080, 124.830], ["M9", 281.080, 131.080], ["M9", 281.080, 218.580],
+    ["M9", 281.080, 224.830], ["M9", 281.080, 231.080], ["M9", 331.080, 68.580], ["M9", 331.080, 74.830],
+    ["M9", 331.080, 81.080], ["M9", 331.080, 168.580], ["M9", 331.080, 174.830], ["M9", 331.080, 181.080],
+    ["M9", 331.080, 268.580], ["M9", 331.080, 274.830], ["M9", 331.080, 281.080], ["M9", 381.080, 18.580],
+    ["M9", 381.080, 24.830], ["M9", 381.080, 31.080], ["M9", 381.080, 118.580], ["M9", 381.080, 124.830],
+    ["M9", 381.080, 131.080], ["M9", 381.080, 218.580], ["M9", 381.080, 224.830], ["M9", 381.080, 231.080],
+    ["M9", 431.080, 68.580], ["M9", 431.080, 74.830], ["M9", 431.080, 81.080], ["M9", 431.080, 168.580],
+    ["M9", 431.080, 174.830], ["M9", 431.080, 181.080], ["M9", 431.080, 268.580], ["M9", 431.080, 274.830],
+    ["M9", 431.080, 281.080], ["M9", 481.080, 18.580], ["M9", 481.080, 24.830], ["M9", 481.080, 31.080],
+    ["M9", 481.080, 118.580], ["M9", 481.080, 124.830], ["M9", 481.080, 131.080], ["M9", 481.080, 218.580],
+    ["M9", 481.080, 224.830], ["M9", 481.080, 231.080], ["M9", 531.080, 68.580], ["M9", 531.080, 74.830],
+    ["M9", 531.080, 81.080], ["M9", 531.080, 168.580], ["M9", 531.080, 174.830], ["M9", 531.080, 181.080],
+    ["M9", 531.080, 268.580], ["M9", 531.080, 274.830], ["M9", 531.080, 281.080], ["M9", 581.080, 18.580],
+    ["M9", 581.080, 24.830], ["M9", 581.080, 31.080], ["M9", 581.080, 118.580], ["M9", 581.080, 124.830],
+    ["M9", 581.080, 131.080], ["M9", 581.080, 218.580], ["M9", 581.080, 224.830], ["M9", 581.080, 231.080]]
 
 [[mode]]
 name = "func"
@@ -54,4 +114,5 @@ model = ["tb/macros/fakeram7_256x256.v"]
 [[macro]]
 name = "pme_part"
 lef = "build/pme_part/abstract/pme_part.lef"
+gds = "build/pme_part/final.gds"
 lib = { slow = "build/pme_part/abstract/pme_part_ss.lib", typical = "build/pme_part/abstract/pme_part_tt.lib", fast = "build/pme_part/abstract/pme_part_ff.lib" }
