@@ -58,7 +58,7 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 123,026 with partitions, outline 577.2 x 288.5 um
      - ``top-01.rst``
    * - part-03
-     - cffc535
+     - 094e87a
      - ``pme_part``
      - GDS and abstract
      - +35.5
@@ -70,7 +70,7 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 7,104 cells, outline 174.5 x 140.4 um, 56.1%
      - ``part-03.rst``
    * - top-02
-     - cffc535
+     - 094e87a
      - ``pme_top``
      - GDS
      - +4.9
@@ -81,3 +81,15 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 39,603 own
      - 4,907 own cells, outline 585.8 x 292.8 um
      - ``top-02.rst``
+   * - signoff-part-01
+     - c4aaaf1
+     - ``pme_part``
+     - whole sign-off run
+     - +23.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 46,516
+     - 7,128 cells
+     - ``signoff-part-01.rst``
