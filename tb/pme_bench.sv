@@ -1015,7 +1015,7 @@ package pme_bench_pkg;
     task automatic test_backpressure();
       pme_ruleset rules;
       bit fell;
-      watchdog_ns = 60000.0;
+      watchdog_ns = 90000.0;
       rules = workload_rules();
       load_rules(rules);
       set_order_spread();
@@ -1067,6 +1067,24 @@ package pme_bench_pkg;
       pressure_on = 0;
       while (!pressure_idle) @(posedge vif.clk);
       ready_percent = 100;
+      check_engines();
+
+      // One engine alone while its head waits on a full pool: no other beat stands in front of its own at the input,
+      // so only its byte credits keep the ring from taking more than it holds.
+      for (int k = 0; k < 2; k++) begin
+        int e;
+        longint unsigned taken;
+        e = 4 + 5 * k;
+        ready_low = 1;
+        taken = stream_bytes;
+        send_flow(e, planted(rules, 1200, 32), 400);
+        wait_cycles(1500);
+        if (stream_bytes - taken > 600)
+          fail($sformatf("engine %0d took %0d of 1200 bytes while m_match_ready was low, expected its ring and the bytes stepped before the stall",
+                         e, stream_bytes - taken));
+        ready_low = 0;
+        drain();
+      end
       check_engines();
     endtask
 
@@ -1503,6 +1521,59 @@ package pme_bench_pkg;
       send_flow(13, rules.fill(800), 200);
       drain();
       check_engines();
+      test_rates(rules);
+    endtask
+
+    // Rates that the plan gives: the writer needs two window words for a beat that starts on a word, and a head
+    // with bytes present and room in its pool steps one byte a cycle, also through hits.
+    task automatic test_rates(pme_ruleset rules);
+      byte_queue_t data;
+      pme_chunk c;
+      longint unsigned queued;
+      longint unsigned span;
+      int beats;
+      int hits;
+
+      // aligned beats of partition 0 only, after a short chunk that puts each write position on a word
+      drive_order = '{0, 1, 2, 3};
+      drive_next = 0;
+      drive_random = 0;
+      gap_percent = 0;
+      ready_percent = 100;
+      for (int e = 0; e < 4; e++) begin
+        if (model.stream[e].size() % 8 != 0) void'(send_chunk(e, rules.fill(8 - model.stream[e].size() % 8), 0));
+      end
+      drain();
+      accept_cycle.delete();
+      accept_bytes.delete();
+      accept_log = 1;
+      for (int e = 0; e < 4; e++) void'(send_chunk(e, rules.fill(192), 0));
+      drain();
+      accept_log = 0;
+      beats = accept_cycle.size();
+      span = accept_cycle[beats - 1] - accept_cycle[0];
+      $display("partition 0 took %0d aligned beats in %0d cycles", beats, span);
+      if (beats != 48 || span > 2 * beats + 8)
+        fail($sformatf("partition 0 took %0d aligned beats in %0d cycles, expected 48 in at most %0d", beats, span,
+                       2 * 48 + 8));
+
+      // a hit every 12 bytes on engine 3, each a whole rule
+      data = rules.fill(2048);
+      hits = 0;
+      for (int at = 4; at + 3 <= data.size(); at += 12) begin
+        foreach (rules.rules[1].text[i]) data[at + i] = rules.rules[1].text[i];
+        hits++;
+      end
+      queued = cycle;
+      c = send_chunk(3, data, 0);
+      drain();
+      span = c.end_cycle - queued;
+      $display("engine 3 stepped %0d bytes with %0d hits in %0d cycles", c.count, c.expected.size(), span);
+      if (c.expected.size() != hits || span > c.count + 64)
+        fail($sformatf("engine 3: a chunk of %0d bytes with %0d hits ended %0d cycles after its first beat, expected at most %0d",
+                       c.count, c.expected.size(), span, c.count + 64));
+      set_order_spread();
+      check_engines();
     endtask
 
     task automatic test_bist();
@@ -1633,6 +1704,9 @@ package pme_bench_pkg;
       vif.rst_n = 1;
       reg_check(REG_STATUS);
 
+      // a run straight after a core reset, before any engine clock has ticked
+      bist_whole_run("right after a core reset");
+
       // test reset with tck stopped drops a BIST request
       tap_instruction(IR_MBIST_CTRL);
       tap_dr(1, 1, captured);
@@ -1682,6 +1756,29 @@ package pme_bench_pkg;
       reg_read(REG_STATUS, data);
       if (data[0] !== 1'b1) fail($sformatf("STATUS %h after a BIST dropped through tms, expected tables_invalid", data));
       tap_idcode_check();
+
+      // a whole run after one that was dropped
+      bist_whole_run("after a dropped run");
+    endtask
+
+    // one whole BIST run from the request to its release, with the results read in both places
+    task automatic bist_whole_run(string when);
+      bit [63:0] captured;
+      tap_instruction(IR_MBIST_CTRL);
+      tap_dr(1, 1, captured);
+      bist_window = 1;
+      model.core_reset();
+      tap_instruction(IR_MBIST_STATUS);
+      captured = 0;
+      for (int polls = 0; polls < 200 && captured[0] !== 1'b1; polls++) tap_dr(2, 0, captured);
+      if (captured[1:0] !== 2'b01)
+        fail($sformatf("MBIST_STATUS %b at the end of a run %s, expected 01", captured[1:0], when));
+      tap_instruction(IR_MBIST_CTRL);
+      tap_dr(1, 0, captured);
+      wait_cycles(60);
+      bist_window = 0;
+      model.bist_run(0);
+      reg_check(REG_STATUS);
     endtask
 
     task automatic test_reset_idle();
@@ -1776,7 +1873,7 @@ package pme_bench_pkg;
       byte_queue_t data;
       byte_queue_t piece;
       bit [127:0] n;
-      int extra[8];
+      int extra[11];
       int root;
       string samples[$];
       pme_chunk c;
@@ -1814,6 +1911,9 @@ package pme_bench_pkg;
       void'(rules.add("ac66", 'h0112, 1));
       void'(rules.add("adA.", 'h0113, 1));
       void'(rules.add("ao", 'h0000));
+      void'(rules.add("aq", 'h0000));
+      void'(rules.add("ar", 'h0000));
+      void'(rules.add("as", 'h0000));
       rules.group_base[1] = NODES - rules.head_state(text_of("an"));
       rules.build();
 
@@ -1881,13 +1981,41 @@ package pme_bench_pkg;
       n[127] = 1;
       n[23:12] = root;
       rules.nodes[extra[7]] = n;
+
+      // branch nodes whose children decide the step: none at all, only the last entry's, and one beyond the count
+      root = rules.root_of(0, rules.head_state(text_of("aq")));
+      n = 0;
+      n[127] = 1;
+      n[126:124] = 3;
+      for (int i = 0; i < 3; i++) n[84 + 8 * i +: 8] = "x" + i;
+      rules.nodes[root] = n;
+      root = rules.root_of(0, rules.head_state(text_of("ar")));
+      n = 0;
+      n[127] = 1;
+      n[126:124] = 5;
+      for (int i = 0; i < 5; i++) n[84 + 8 * i +: 8] = "A" + i;
+      n[24 + 12 * 4 +: 12] = extra[8];
+      rules.nodes[root] = n;
+      rules.nodes[extra[8]] = rules.path_node(1, 'h0062, text_of(""), 0, 0, 0);
+      root = rules.root_of(0, rules.head_state(text_of("as")));
+      n = 0;
+      n[127] = 1;
+      n[126:124] = 1;
+      n[84 +: 8] = "x";
+      n[24 +: 12] = extra[9];
+      n[92 +: 8] = "y";
+      n[36 +: 12] = extra[10];
+      rules.nodes[root] = n;
+      rules.nodes[extra[9]] = rules.path_node(1, 'h0063, text_of(""), 0, 0, 0);
+      rules.nodes[extra[10]] = rules.path_node(1, 'h0064, text_of(""), 0, 0, 0);
       load_rules(rules);
 
       samples = '{"abcmd", "abcmd.get", "abcmdXput", "abcmdYdel", "abcmdZ", "abcm", "abcmd.gex", "ac1xyz", "ac3xyz",
                   "ac5xyz", "ac6xyz", "ac5xy", "adA.", "adC.", "adE.", "adF.", "adG.", "adH.", "af", "afaf",
                   "ag<the quick brown fox jumps over the lazy dog, twice: the quick>", "ag<the quick brown fox jumps",
                   "ahx", "ahxy", "ahxyzw", "ahxyz", "ajABCDEFGH", "ajABCDEFGX", "akp!", "akt!", "aku", "akv", "akw",
-                  "alm", "amPQR", "amPQS", "amPQST", "amPQT", "ab5", "ac66"};
+                  "alm", "amPQR", "amPQS", "amPQST", "amPQT", "ab5", "ac66", "aqx", "aqz", "arA", "arD", "arE", "asx",
+                  "asy"};
       drive_random = 1;
       gap_percent = 10;
       ready_percent = 85;
@@ -1917,6 +2045,32 @@ package pme_bench_pkg;
         data = rules.fill(pick(5, 30));
         append(data, text_of("abcmd"));
         c = send_chunk(e, data, 0);
+      end
+      drain();
+      check_engines();
+
+      // The same bytes to the four engines of partition 0 in step, so that both walkers take these nodes. Each flow
+      // stops after a hit on a branch node without children, whose walk ends without the next byte.
+      drive_order = '{0, 1, 2, 3};
+      drive_next = 0;
+      drive_random = 0;
+      gap_percent = 0;
+      ready_percent = 100;
+      data = rules.fill(6);
+      repeat (3) begin
+        append(data, text_of("arE"));
+        append(data, rules.fill(12));
+        append(data, text_of("asy"));
+        append(data, rules.fill(12));
+        append(data, text_of("asx"));
+        append(data, rules.fill(12));
+        append(data, text_of("arB"));
+        append(data, rules.fill(12));
+      end
+      append(data, text_of("aq"));
+      for (int e = 0; e < 4; e++) begin
+        c = send_chunk(e, data, 1);
+        expect_matches(c, 6);
       end
       drain();
       check_engines();
@@ -1969,6 +2123,7 @@ package pme_bench_pkg;
     // positions wrap at 65,536; one chunk of the largest size
     task automatic test_wrap();
       pme_ruleset rules;
+      pme_rule r;
       byte_queue_t data;
       pme_chunk c;
       int at;
@@ -1980,7 +2135,17 @@ package pme_bench_pkg;
       gap_percent = 2;
       ready_percent = 95;
       churn_start(rules);
-      c = send_chunk(0, workload_flow(rules, 65535), 0);
+
+      // engine 0 ends its flow at position 65534 on a hit whose rule goes on in the next flow, so the walk must stop
+      // at the flow end that was written before the head stepped the hit
+      data = workload_flow(rules, 65535);
+      r = rules.rules[pick(0, 7)];
+      for (int i = 0; i < 5; i++) data[65530 + i] = r.text[i];
+      c = send_chunk(0, data, 0);
+      data = slice(r.text, 5, r.text.size());
+      append(data, rules.fill(30));
+      c = send_chunk(0, data, 0);
+      expect_matches(c, 0);
       for (int e = 5; e < ENGINES; e += 5) begin
         data = workload_flow(rules, 66000 + 100 * e);
         at = 0;
