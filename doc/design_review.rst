@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone, and a second time, on the same terms, once
 the first fixes were in. Each row gives a failing case, its severity, the fix now in ``doc/plan.rst`` and ``doc/interface.rst``
 (or the reason for none), and the bench run or flow run that covers it. Rows 13 to 18 come from the second review, rows 19
-to 22 were found while the interface was settled, and row 23 by a bench probe of the first RTL.
+to 22 were found while the interface was settled, and rows 23 and 24 by bench probes of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,9 @@ to 22 were found while the interface was settled, and row 23 by a bench probe of
      - high
      - Timed cut: a pool stuck for 4,096 cycles after the newest chunk has ended is cut, and the end record is flagged.
      - bench ``test=flows``
+   * - 24
+     - A BIST run dropped through ``trst_n`` or Test-Logic-Reset leaves the partitions' marches running, so the next whole
+       run reports a failure on good memories.
+     - medium
+     - The partitions' marches are held in reset while ``bist_en`` is low; the top keeps the last run's results.
+     - bench ``test=bist``
