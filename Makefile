@@ -291,3 +291,16 @@ check-ir:
 		--part-lib $(CHECK_PART_VIEWS)/pme_part_ss.lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
 		--power $(CHECK_OUT)/power --spef-dir $(CHECK_OUT)/flat --out $(CHECK_OUT)/ir $(CHECK_IR_LIMITS)
 endif
+
+# listed miss (signoff/pending): a whole BIST run after one dropped through the TAP reports a failure on good memories
+ifndef LEVEL
+.PHONY: miss-bist-after-drop
+miss-bist-after-drop:
+	@mkdir -p $(BUILD)/miss
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j $(THREADS) \
+		--top-module pme_tb -Mdir $(BUILD)/miss/obj -o pme_tb model/pme_model.sv tb/pme_rules.sv tb/pme_port_if.sv \
+		tb/pme_bench.sv tb/pme_tb.sv rtl/*.sv tb/macros/*.v $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		> $(BUILD)/miss/build.log 2>&1
+	$(BUILD)/miss/obj/pme_tb +test=bist +bist_after_drop +period_ns=0.909 | tail -n 3
+	@$(BUILD)/miss/obj/pme_tb +test=bist +bist_after_drop +period_ns=0.909 | grep -qx "BENCH PASS"
+endif
