@@ -93,3 +93,16 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 46,516
      - 7,128 cells
      - ``signoff-part-01.rst``
+   * - signoff-top-01
+     - 094e87a
+     - ``pme_top``
+     - sign-off timing group
+     - +12.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 39,603 own
+     - 4,907 own cells
+     - ``signoff-top-01.rst``
+
