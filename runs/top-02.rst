@@ -124,3 +124,8 @@ each pad covers a strap of its own net. ``build/pme_top/bumps.tsv`` lists three 
 ``signoff/pme_top.toml`` gives as power sources. Both supply nets pass the router's connectivity check.
 
 Not run here: sign-off of the top, flat timing of both levels, the drop, and the decks on the top's stream.
+
+Weakness seen later: with the partition's BIST march reset changed (taken back since), the partition came out slightly
+different, and the top's floorplan stopped with "no bump array of pitch 50 puts a strap of its own net under every pad".
+The bump placement depends on the exact outline that the partition's size gives, so a small change of the partition can
+stop the top's floorplan; the search for the array's offset needs widening.
