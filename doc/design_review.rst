@@ -145,6 +145,6 @@ to 22 were found while the interface was settled, and rows 23 and 24 by bench pr
      - A BIST run dropped through ``trst_n`` or Test-Logic-Reset leaves the partitions' marches running, so the next whole
        run reports a failure on good memories.
      - medium
-     - Open. Holding the partitions' marches in reset while ``bist_en`` is low cures it in simulation but left the
-       partition's equivalence proof inconclusive; a restart of each march on every start is the next attempt.
-     - ``make miss-bist-after-drop`` (fails today)
+     - A march stops as soon as its start falls, so every run begins from the first element. Holding the marches in
+       reset instead had left the partition's equivalence proof inconclusive.
+     - bench ``test=bist`` (the last whole run follows two dropped ones)

@@ -423,4 +423,4 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary sc
 Setting the BIST request to 1 holds the functional core in reset, sets ``tables_invalid`` and runs March C- (up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) over all 44 macros at the core clock. Done rises when every macro has finished, and
 failed is set if any read differed. The results stay until the next run or a core reset. The core stays in reset until the request is set back
-to 0. The core is in reset within 64 core cycles of the Update-DR that sets the request. A run takes about 2,600 core cycles. Test-Logic-Reset, reached through ``trst_n`` or through ``tms``, sets the request to 0. During a run the core, ``SCRATCH`` included, is in reset and register accesses wait, so the run is followed through ``MBIST_STATUS``; the results can be read in ``STATUS`` once the request is 0.
+to 0. The core is in reset within 64 core cycles of the Update-DR that sets the request. A run takes about 2,600 core cycles. Test-Logic-Reset, reached through ``trst_n`` or through ``tms``, sets the request to 0. A run whose request falls early is abandoned, and the next request starts every march from its first element. During a run the core, ``SCRATCH`` included, is in reset and register accesses wait, so the run is followed through ``MBIST_STATUS``; the results can be read in ``STATUS`` once the request is 0.

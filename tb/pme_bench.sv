@@ -1757,8 +1757,8 @@ package pme_bench_pkg;
       if (data[0] !== 1'b1) fail($sformatf("STATUS %h after a BIST dropped through tms, expected tables_invalid", data));
       tap_idcode_check();
 
-      // a whole run after one that was dropped: a listed miss, run by make miss-bist-after-drop
-      if ($test$plusargs("bist_after_drop")) bist_whole_run("after a dropped run");
+      // a whole run after one that was dropped finds every march started afresh
+      bist_whole_run("after a dropped run");
     endtask
 
     // one whole BIST run from the request to its release, with the results read in both places
