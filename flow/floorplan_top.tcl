@@ -240,7 +240,8 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set straps [dict create VDD [strap_centres VDD M9] VSS [strap_centres VSS M9]]
 
-# the array is centred on the die as far as the straps allow, and moved by a strap pitch where an edge bump misses
+# the array is centred on the die as far as the straps allow, and moved by half a strap pitch, to the next point
+# between a VDD and a VSS strap, where an edge bump misses
 proc bump_sources {columns rows} {
     global straps reach die_width die_height
     set sources {}
@@ -271,8 +272,8 @@ foreach {layer length} [list M9 $die_width M8 $die_height] {
     set start [expr {($length - ($count - 1) * $pitch) / 2.0}]
     set start [expr {$first + $reach + round(($start - $first - $reach) / $step) * $step}]
     set candidates {}
-    foreach shift {0 -1 1} {
-        lappend candidates [lmap index [lsearch -all [lrepeat $count x] x] { expr {$start + $shift * $step + $index * $pitch} }]
+    foreach shift {0 -1 1 -2 2} {
+        lappend candidates [lmap index [lsearch -all [lrepeat $count x] x] { expr {$start + $shift * $step / 2.0 + $index * $pitch} }]
     }
     lappend axes $candidates
 }
