@@ -11,7 +11,7 @@ export THREADS
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
 
-LEVEL_STAGES := synth floorplan scan global-place stitch place cts global-route route final gds abstract handoff ci-check \
+LEVEL_STAGES := synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check \
                 netlist-check picture
 PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
@@ -60,7 +60,7 @@ else
 SETTINGS ?= flow/$(LEVEL).mk
 include $(SETTINGS)
 
-.PHONY: synth floorplan scan global-place stitch place cts global-route route final gds abstract handoff ci-check check-floorplan \
+.PHONY: synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check check-floorplan \
         netlist-check equivalence early picture tcl FORCE
 
 B := $(BUILD)/$(LEVEL)
@@ -130,6 +130,7 @@ $(B)/place.odb: $(B)/sums/place
 cts: $(B)/cts.odb
 global-route: $(B)/global_route.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 POST_CTS := TIMING_CORNERS="SS FF"
@@ -149,7 +150,13 @@ $(B)/sums/route: $(B)/global_route.odb FORCE
 $(B)/route.odb: $(B)/sums/route
 	$(call run,detail_route,$(POST_CTS) $(PNR) flow/detail_route.tcl)
 
-$(B)/sums/final: $(B)/route.odb FORCE
+# repair on the extracted wires of the routed layout, with the changed nets routed again
+$(B)/sums/eco: $(B)/route.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/eco.tcl,ECO_% ROUTE_CLOCK_LAYERS RCX_RULES %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/eco.odb: $(B)/sums/eco
+	$(call run,eco,$(POST_CTS) $(PNR) flow/eco.tcl)
+
+$(B)/sums/final: $(B)/eco.odb FORCE
 	$(call checksum,$^ $(STAGE_SCRIPTS) flow/final.tcl,FILL_% RCX_RULES $(STAGE_VARS))
 $(B)/final.odb: $(B)/sums/final
 	$(call run,final,$(POST_CTS) $(PNR) flow/final.tcl)

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design $results/route.odb
+load_design $results/eco.odb
 
 # fill
 # plain fillers only, since decap cells placed after routing can break spacing to the wires

@@ -100,3 +100,9 @@ export ROUTE_SETUP_MARGIN := 0
 export ROUTE_HOLD_MARGIN := 5
 export ROUTE_CASE_PORTS := scan_en test_mode bist_en
 export ROUTE_SLEW_MARGIN := 20
+
+# repair on the routed layout
+# the routed layout is repaired once more on its extracted wires, with the same margins as at global routing
+export ECO_SETUP_MARGIN := 0
+export ECO_HOLD_MARGIN := 5
+export ECO_ROUNDS := 3

@@ -128,6 +128,13 @@ export ROUTE_HOLD_MARGIN := 5
 export ROUTE_CASE_PORTS := scan_en test_mode
 export ROUTE_SLEW_MARGIN := 20
 
+# repair on the routed layout
+# the routed layout is repaired once more on its extracted wires. setup keeps 5 ps in hand, since sign-off's
+# extraction and the flow's differ by a few picoseconds on the long wires to the partitions
+export ECO_SETUP_MARGIN := 5
+export ECO_HOLD_MARGIN := 5
+export ECO_ROUNDS := 3
+
 # equivalence
 export EQ_CLOCKS := clk reg_clk tck
 export EQ_BUDGET := 1800
