@@ -55,14 +55,14 @@ proc eco_round {round} {
 
 # rounds
 # a rerouted net can come out slower than the repair's estimate of it, so a round follows while the extracted layout
-# misses setup or hold
+# misses its setup or hold margin
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     report_stage eco_round$round
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts "eco: round $round starts at setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-    if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
+    if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} break
     eco_round $round
 }
 

@@ -77,7 +77,31 @@ set north_bank_y [snap_down [expr {$height - $margin - $halo - $bank_height}] $:
 set pin_edges {}
 # the eastern pair mirrors the western one about the middle of the die, so both partitions see the same gap
 set inner_x [snap_down [expr {$width / 2 - $bank_width}] $::env(FP_X_STEP)]
-set west_x [snap_down [expr {$inner_x - $logic - $bank_width}] $::env(FP_X_STEP)]
+
+# a bank edge under an M7 strap gets the bank grid's M6 to M7 vias beside the core grid's, closer than the cut
+# spacing allows, so the columns step west until no bank edge lies under a strap pair
+proc under_m7 {x} {
+    set band [expr {2 * $::env(PDN_M7_WIDTH) + $::env(PDN_M7_SPACING)}]
+    set phase [expr {fmod($x - $::margin - $::env(PDN_M7_OFFSET), $::env(PDN_M7_PITCH))}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $::env(PDN_M7_PITCH)}]
+    }
+    expr {$phase > -$::halo && $phase < $band + $::halo || $phase > $::env(PDN_M7_PITCH) - $::halo}
+}
+for {set tries 0} {$tries < 20} {incr tries} {
+    set west_x [snap_down [expr {$inner_x - $logic - $bank_width}] $::env(FP_X_STEP)]
+    set clear 1
+    foreach x [list $west_x $inner_x [expr {$width - $inner_x - $bank_width}] [expr {$width - $west_x - $bank_width}]] {
+        if {[under_m7 $x] || [under_m7 [expr {$x + $bank_width}]]} {
+            set clear 0
+        }
+    }
+    if {$clear} break
+    set inner_x [expr {$inner_x - $::env(FP_X_STEP)}]
+}
+if {!$clear} {
+    error "floorplan: no bank column position keeps the bank edges clear of the M7 straps"
+}
 set columns [list \
     [list $west_x MY] [list $inner_x R0] \
     [list [expr {$width - $inner_x - $bank_width}] MY] [list [expr {$width - $west_x - $bank_width}] R0]]
