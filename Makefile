@@ -30,7 +30,7 @@ ci:
 $(PART_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)
 
-$(TOP_TARGETS): abstract-part
+$(TOP_TARGETS): abstract-part gds-part
 	@$(MAKE) --no-print-directory LEVEL=pme_top $(@:-top=)
 
 check-floorplan: check-floorplan-part check-floorplan-top
