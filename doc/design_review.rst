@@ -148,3 +148,11 @@ to 22 were found while the interface was settled, and rows 23 and 24 by bench pr
      - A march stops as soon as its start falls, so every run begins from the first element. Holding the marches in
        reset instead had left the partition's equivalence proof inconclusive.
      - bench ``test=bist`` (the last whole run follows two dropped ones)
+   * - 25
+     - After every core reset each head engine's clock, and the clocks of its two table macros, run until the engine's
+       first byte arrives, because the gate opens while the pool's low-water mark differs from the engine's copy, which
+       it never follows backwards.
+     - low
+     - The gate opens only when the low-water mark has moved ahead of the engine's copy, the one case in which the copy
+       is written.
+     - bench: at most four macro clock edges in the 20 cycles after ``rst_n`` rises, and none in the idle window

@@ -541,6 +541,126 @@ package pme_bench_pkg;
       repeat (count) @(posedge vif.clk);
     endtask
 
+    // macro pins, seen through the hooks of the macro models
+    localparam int KINDS = 4;
+    localparam string KIND_NAME[KINDS] = '{"transition table", "class map", "window", "bank"};
+    localparam int KIND_COUNT[KINDS] = '{16, 16, 4, 8};
+    localparam int KIND_DEPTH[KINDS] = '{256, 64, 128, 256};
+    localparam int KIND_WIDTH[KINDS] = '{128, 21, 64, 256};
+
+    // The reset leaves the engines on the fourth core clock edge after rst_n rises (two synchronizer stages, the top's
+    // reset flop and the partition's), and the gate of an idle engine closes at once.
+    localparam int RESET_CLOCKS = 4;
+
+    int marches_before[KINDS];
+
+    function automatic void macro_window();
+      fakeram_256x128_probe::most_clocks = 0;
+      fakeram_256x128_probe::most_accesses = 0;
+      fakeram_256x128_probe::mark++;
+      fakeram7_64x21_probe::most_clocks = 0;
+      fakeram7_64x21_probe::most_accesses = 0;
+      fakeram7_64x21_probe::mark++;
+      fakeregfile_128x64_probe::most_clocks = 0;
+      fakeregfile_128x64_probe::most_accesses = 0;
+      fakeregfile_128x64_probe::mark++;
+      fakeram7_256x256_probe::most_clocks = 0;
+      fakeram7_256x256_probe::most_accesses = 0;
+      fakeram7_256x256_probe::mark++;
+    endfunction
+
+    function automatic int macro_clocks(int kind);
+      case (kind)
+        0: return fakeram_256x128_probe::most_clocks;
+        1: return fakeram7_64x21_probe::most_clocks;
+        2: return fakeregfile_128x64_probe::most_clocks;
+        default: return fakeram7_256x256_probe::most_clocks;
+      endcase
+    endfunction
+
+    function automatic int macro_accesses(int kind);
+      case (kind)
+        0: return fakeram_256x128_probe::most_accesses;
+        1: return fakeram7_64x21_probe::most_accesses;
+        2: return fakeregfile_128x64_probe::most_accesses;
+        default: return fakeram7_256x256_probe::most_accesses;
+      endcase
+    endfunction
+
+    function automatic int macro_instances(int kind);
+      case (kind)
+        0: return fakeram_256x128_probe::instances;
+        1: return fakeram7_64x21_probe::instances;
+        2: return fakeregfile_128x64_probe::instances;
+        default: return fakeram7_256x256_probe::instances;
+      endcase
+    endfunction
+
+    function automatic int macro_marches(int kind);
+      case (kind)
+        0: return fakeram_256x128_probe::marches;
+        1: return fakeram7_64x21_probe::marches;
+        2: return fakeregfile_128x64_probe::marches;
+        default: return fakeram7_256x256_probe::marches;
+      endcase
+    endfunction
+
+    // one fault in one macro at a time, taken out again by a number of -1
+    function automatic void macro_fault(int kind, int number, int fault, int address, int aggressor, int bit_index);
+      case (kind)
+        0: begin
+          fakeram_256x128_probe::fault_kind = fault;
+          fakeram_256x128_probe::fault_address = address;
+          fakeram_256x128_probe::fault_aggressor = aggressor;
+          fakeram_256x128_probe::fault_bit = bit_index;
+          fakeram_256x128_probe::fault_instance = number;
+        end
+        1: begin
+          fakeram7_64x21_probe::fault_kind = fault;
+          fakeram7_64x21_probe::fault_address = address;
+          fakeram7_64x21_probe::fault_aggressor = aggressor;
+          fakeram7_64x21_probe::fault_bit = bit_index;
+          fakeram7_64x21_probe::fault_instance = number;
+        end
+        2: begin
+          fakeregfile_128x64_probe::fault_kind = fault;
+          fakeregfile_128x64_probe::fault_address = address;
+          fakeregfile_128x64_probe::fault_aggressor = aggressor;
+          fakeregfile_128x64_probe::fault_bit = bit_index;
+          fakeregfile_128x64_probe::fault_instance = number;
+        end
+        default: begin
+          fakeram7_256x256_probe::fault_kind = fault;
+          fakeram7_256x256_probe::fault_address = address;
+          fakeram7_256x256_probe::fault_aggressor = aggressor;
+          fakeram7_256x256_probe::fault_bit = bit_index;
+          fakeram7_256x256_probe::fault_instance = number;
+        end
+      endcase
+    endfunction
+
+    // no gated macro clock ticks and no macro is enabled in the window opened last
+    function automatic void macros_quiet(string when);
+      for (int k = 0; k < KINDS; k++) begin
+        if (macro_clocks(k) != 0 || macro_accesses(k) != 0)
+          fail($sformatf("a %s macro saw %0d clock edges and was enabled in %0d of them %s, expected none", KIND_NAME[k],
+                         macro_clocks(k), macro_accesses(k), when));
+      end
+    endfunction
+
+    function automatic void marches_start();
+      for (int k = 0; k < KINDS; k++) marches_before[k] = macro_marches(k);
+    endfunction
+
+    // a whole BIST run takes every macro through exactly one March C-
+    function automatic void marches_check(string when);
+      for (int k = 0; k < KINDS; k++) begin
+        if (macro_marches(k) - marches_before[k] != KIND_COUNT[k])
+          fail($sformatf("%0d whole March C- runs seen at the %0d %s macros in a BIST run %s, expected one each",
+                         macro_marches(k) - marches_before[k], KIND_COUNT[k], KIND_NAME[k], when));
+      end
+    endfunction
+
     // Each reset is driven high before it falls, so that it has a falling edge from any start state. The test port
     // has no clock at this time and is reset by that edge alone.
     task automatic start_up();
@@ -567,9 +687,17 @@ package pme_bench_pkg;
       vif.reg_rst_n = 1;
       #3.3;
       vif.rst_n = 1;
+      macro_window();
       model.core_reset();
       started = 1;
       wait_cycles(20);
+
+      // idle gates close once the reset has reached the engines
+      for (int k = 0; k < KINDS; k++) begin
+        if (macro_clocks(k) > RESET_CLOCKS)
+          fail($sformatf("a %s macro saw %0d clock edges in the 20 core cycles after rst_n rose, at most %0d expected",
+                         KIND_NAME[k], macro_clocks(k), RESET_CLOCKS));
+      end
     endtask
 
     // waits for every beat to be taken and every chunk to end, then for quiet at the output
@@ -764,9 +892,11 @@ package pme_bench_pkg;
       $display("FIGURE full_end_ns %0.1f", full_end);
       if (rate < 16.0) $display("steady-state rate %0.3f bytes per cycle is below the goal of 16.0", rate);
 
-      // idle with clocks running
+      // idle with clocks running, in which every gated macro clock stops
       $display("FIGURE idle_start_ns %0.1f", $realtime);
+      macro_window();
       wait_cycles(2000);
+      macros_quiet("in 2000 idle cycles");
       $display("FIGURE idle_end_ns %0.1f", $realtime);
 
       // quarter rate: one beat per engine every 64 cycles
@@ -1585,8 +1715,12 @@ package pme_bench_pkg;
       int polls;
       bit done;
       bit out;
-      watchdog_ns = 120000.0;
+      watchdog_ns = 300000.0;
       vif.tck_enable = 1;
+      for (int k = 0; k < KINDS; k++) begin
+        if (macro_instances(k) != KIND_COUNT[k])
+          fail($sformatf("%0d %s macros, expected %0d", macro_instances(k), KIND_NAME[k], KIND_COUNT[k]));
+      end
 
       // TAP registers
       tap_reset_by_tms();
@@ -1616,6 +1750,7 @@ package pme_bench_pkg;
       wait_cycles(1500);
       reg_write(REG_SCRATCH, 32'h3c5a_0ff1);
       tap_instruction(IR_MBIST_CTRL);
+      marches_start();
       tap_dr(1, 1, captured);
       if (captured[0] !== 1'b0) fail("MBIST_CTRL captured 1 before the request");
 
@@ -1663,6 +1798,7 @@ package pme_bench_pkg;
       wait_cycles(60);
       bist_window = 0;
       model.bist_run(0);
+      marches_check("requested during traffic");
       reg_check(REG_STATUS);
       reg_check(REG_SCRATCH);
       tap_instruction(IR_MBIST_STATUS);
@@ -1680,6 +1816,7 @@ package pme_bench_pkg;
 
       // a second run over loaded tables must start every march afresh
       tap_instruction(IR_MBIST_CTRL);
+      marches_start();
       tap_dr(1, 1, captured);
       request_ns = tap_update_ns + 5.0;
       bist_window = 1;
@@ -1695,6 +1832,7 @@ package pme_bench_pkg;
       wait_cycles(60);
       bist_window = 0;
       model.bist_run(0);
+      marches_check("over loaded tables");
       reg_check(REG_STATUS);
 
       // a core reset clears the results
@@ -1759,26 +1897,60 @@ package pme_bench_pkg;
 
       // a whole run after one that was dropped finds every march started afresh
       bist_whole_run("after a dropped run");
+
+      bist_faults();
     endtask
 
     // one whole BIST run from the request to its release, with the results read in both places
-    task automatic bist_whole_run(string when);
+    task automatic bist_whole_run(string when, bit failed = 0);
       bit [63:0] captured;
       tap_instruction(IR_MBIST_CTRL);
+      marches_start();
       tap_dr(1, 1, captured);
       bist_window = 1;
       model.core_reset();
       tap_instruction(IR_MBIST_STATUS);
       captured = 0;
       for (int polls = 0; polls < 200 && captured[0] !== 1'b1; polls++) tap_dr(2, 0, captured);
-      if (captured[1:0] !== 2'b01)
-        fail($sformatf("MBIST_STATUS %b at the end of a run %s, expected 01", captured[1:0], when));
+      if (captured[1:0] !== {failed, 1'b1})
+        fail($sformatf("MBIST_STATUS %b at the end of a run %s, expected %b1", captured[1:0], when, failed));
       tap_instruction(IR_MBIST_CTRL);
       tap_dr(1, 0, captured);
       wait_cycles(60);
       bist_window = 0;
-      model.bist_run(0);
+      model.bist_run(failed);
+      marches_check(when);
       reg_check(REG_STATUS);
+    endtask
+
+    // Every macro's own march must fail on a fault in its macro, one macro at a time: a bit stuck at 0 or at 1, often
+    // at the first or the last address, or a bit that a rising write at a higher address sets. Only the down elements
+    // find the last kind.
+    task automatic bist_faults();
+      int fault;
+      int address;
+      int aggressor;
+      int bit_index;
+      for (int k = 0; k < KINDS; k++) begin
+        for (int i = 0; i < KIND_COUNT[k]; i++) begin
+          fault = (i + k) % 3;
+          bit_index = pick(0, KIND_WIDTH[k] - 1);
+          aggressor = 0;
+          case (fault)
+            0: address = chance(50) ? 0 : pick(1, KIND_DEPTH[k] - 1);
+            1: address = chance(50) ? KIND_DEPTH[k] - 1 : pick(0, KIND_DEPTH[k] - 2);
+            default: begin
+              address = pick(0, KIND_DEPTH[k] - 2);
+              aggressor = pick(address + 1, KIND_DEPTH[k] - 1);
+            end
+          endcase
+          macro_fault(k, i, fault, address, aggressor, bit_index);
+          bist_whole_run($sformatf("with a fault in %s %0d at address %0d", KIND_NAME[k], i, address), 1);
+          macro_fault(k, -1, 0, 0, 0, 0);
+        end
+      end
+      $display("BIST runs with a fault in each of the %0d macros in turn", KIND_COUNT.sum());
+      bist_whole_run("after the faults were taken out");
     endtask
 
     task automatic test_reset_idle();
