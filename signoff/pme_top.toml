@@ -116,3 +116,37 @@ name = "pme_part"
 lef = "build/pme_part/abstract/pme_part.lef"
 gds = "build/pme_part/final.gds"
 lib = { slow = "build/pme_part/abstract/pme_part_ss.lib", typical = "build/pme_part/abstract/pme_part_tt.lib", fast = "build/pme_part/abstract/pme_part_ff.lib" }
+
+# clock and reset crossings of the top; the partitions take a synchronous reset from the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done_q", "u_mbist.fail_q", "u_reg_bridge.ack_level_q", "u_reg_bridge.req_level_q", "u_tap.request_q"]
+reason = "levels through two-flop synchronizers: BIST done and failed into tck, the BIST request into core_clk, and the register bridge's request and acknowledge levels between reg_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_we_q", "u_reg_bridge.hold_wdata_q", "u_reg_bridge.hold_addr_q", "u_reg_bridge.answer_q"]
+reason = "request fields held in reg_clk from the request level's toggle until the acknowledge, and read data held in core_clk from the answer until the next request; each side loads them only on the other side's synchronized level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q"]
+reason = "core reset, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.meta_q", "u_reg_reset_sync.sync_q"]
+reason = "register-port reset, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+to = ["rst_q", "bist_rst_q", "part_rst_n_q", "reg_rst_q"]
+reason = "the retiming registers after each reset synchronizer see its asynchronous assertion through the synchronizer's clear; they can only go metastable while the reset is asserted, and the release reaches them two cycles later in step with their clock"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 test reset clears the TAP controller asynchronously into Test-Logic-Reset, which holds while tms is high, so its release on any tck edge leaves every TAP register as the reset set it"
