@@ -76,13 +76,18 @@ for cell in list(layout.each_cell()):
         copy_shapes(cell, block, source)
         for instance in source.each_inst():
             child = block.cell(instance.cell_index).name
-            if layout.cell(child) is None:
+            # the block's own via cells can share a name with the level's and differ in size, so they keep the
+            # block's name as a prefix
+            if libraries.cell(child) is None and not empty.match(child):
+                child_name = f"{name}_{child}"
+                if layout.cell(child_name) is None:
+                    copy_shapes(layout.create_cell(child_name), block, block.cell(instance.cell_index))
+                child = child_name
+            elif layout.cell(child) is None:
                 if libraries.cell(child) is not None:
                     fill_leaf(child, libraries)
-                elif empty.match(child):
-                    layout.create_cell(child)
                 else:
-                    fill_leaf(child, block)
+                    layout.create_cell(child)
             array = instance.cell_inst.dup()
             array.cell_index = layout.cell(child).cell_index()
             cell.insert(array)
@@ -92,6 +97,32 @@ for cell in list(layout.each_cell()):
         missing.append(name)
 if missing:
     sys.exit("gds: no layout for " + ", ".join(sorted(missing)))
+
+# the reader turns a block with a FOREIGN origin about that origin, so each block instance is placed again from the
+# DEF: its oriented outline's lower left corner stands at the component's location
+orientations = {"N": 0, "W": 1, "S": 2, "E": 3, "FS": 4, "FW": 5, "FN": 6, "FE": 7}
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+placements = {}
+for instance_name, master, x, y, orientation in re.findall(
+        r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components, re.M):
+    if master in blocks:
+        placements.setdefault(master, []).append((int(x) / units, int(y) / units, orientations[orientation]))
+for master, places in placements.items():
+    cell = layout.cell(master)
+    outline = cell.dbbox()
+    instances = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+    if len(instances) != len(places):
+        sys.exit(f"gds: {len(instances)} instances of {master} in the layout, {len(places)} in the DEF")
+    # each instance is found by the location that the reader gave it, which is the component's
+    by_location = {(round(x, 3), round(y, 3)): code for x, y, code in places}
+    for instance in instances:
+        location = (round(instance.dcplx_trans.disp.x, 3), round(instance.dcplx_trans.disp.y, 3))
+        if location not in by_location:
+            sys.exit(f"gds: an instance of {master} at {location} has no component there in the DEF")
+        code = by_location.pop(location)
+        turned = pya.DTrans(code % 4, code >= 4, 0.0, 0.0) * outline
+        instance.dcplx_trans = pya.DCplxTrans(
+            pya.DTrans(code % 4, code >= 4, location[0] - turned.left, location[1] - turned.bottom))
 
 # pins are drawn on the metal too, so the level above connects to the shape it was routed to
 for index in layout.layer_indexes():
