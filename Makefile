@@ -17,7 +17,7 @@ PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
 ifndef LEVEL
-.PHONY: all ci handoff $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
+.PHONY: all ci signoff handoff power-sources $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
         early-part early-top clean-part clean-top FORCE
 
 all: place-part place-top
@@ -26,6 +26,23 @@ all: place-part place-top
 # stitching with its checks and its proof, the floorplan and scan targets of both placed levels, and the early checks
 ci:
 	scripts/ci.sh
+
+# the top's bump feed points in its sign-off configuration, from the floorplan
+power-sources: floorplan-top
+	scripts/power_sources.py
+
+# both levels to GDS and their hand-off views, each level's whole sign-off run, then the project's own target checks.
+# every step runs, and the target fails if any of them failed
+signoff: handoff
+	@status=0; \
+	scripts/power_sources.py --check || status=1; \
+	signoff run signoff/pme_part.toml || status=1; \
+	signoff run signoff/pme_top.toml || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-power || status=1; \
+	$(MAKE) --no-print-directory check-ir || status=1; \
+	exit $$status
 
 $(PART_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)

@@ -281,9 +281,10 @@ the step loop runs from ``rd_out`` to ``addr_in``. Two 84 um tables do not fit a
 on the south edge in mirrored pairs, each pair's pin edges facing the engine logic between them. Each class map sits beside
 its engine, and the window macro beside the walkers near
 the centre-facing edge. Partitions route M1 to M6 and bring VDD and VSS out on M6. The top routes signals to M7; M7 straps join
-the partitions' M6 pins, and M8 and M9 carry power from the bump array. The bumps form one array at a 50 um pitch, with VDD
-and VSS alternating in a checkerboard, so that bumps of one rail stand 71 um apart on the diagonals and 100 um apart along a
-row, and the drop is analysed with the bumps that the package really provides.
+the partitions' M6 pins, and M8 and M9 carry power from the bump array. The bumps form one array at a 50 um pitch, centred on
+the die, with VDD and VSS alternating in a checkerboard, so that bumps of one rail stand 71 um apart on the diagonals and
+100 um apart along a row, and the drop is analysed with the bumps that the package really provides. The M8 and M9 straps are
+placed from the array, so the array fits any die size. The grid sizes are derived under Budgets.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -362,6 +363,48 @@ the pin to a sink, with 35 ps in reserve. Skew at most 100 ps over all core-cloc
 IR drop: the specification allows 3% at 1.25 times full-load power, which is 2.4% at full load, shared as 0.4% inside a
 partition (from its M6 pins) and 2.0% at the top (from the bumps to the partition pins and the top cells). Power and drop are
 measured at SS.
+
+The top's first grid had 1.6 um M8 and M9 straps every 25 um for each rail, and each pad fed the one M9 strap of its rail
+under it. At the worst bank, 40% of the drop lay in M8, 25% in M7 and 20% in M9, because the current spread from each pad
+through straps that covered 6.4% of each layer for each rail. M8 and M9 carry no signals, so they are filled far more
+densely. Each rail has a 1.6 um strap, the width that the decks have passed, every 6.25 um on both layers, 1.5 um from the
+other rail's straps, where wide metal needs 1.0 um. This pitch divides the bump pitch, and the straps stand a quarter pitch
+either side of every bump row and column, so each pad covers two straps of its own rail whole. Each of them is fed at five
+points 3.6 um apart along the 14.4 um under the pad. The partition pins and banks then lie about 0.6% below the bumps.
+
+The worst top point is then a large clock buffer on the M1 and M2 rails between M5 straps 4.32 um apart, at 0.9% with the
+RTL of commit 477cbca and 1.6% with an earlier RTL. With M5 straps every 2.16 um the top read 1.3%, but its gcell edges over
+the adjusted capacity nearly tripled, so the top keeps its M5 pitch.
+
+In a partition the worst points are also large clock buffers, most of all beside a macro, whose grid halo cuts the nearest
+core straps. About 70% of their drop lies in the M1 and M2 rails between M5 straps and most of the rest in the stacked vias
+from M2 to M5. M5 straps every 2.16 um instead of 4.32 um halve that run of rail. The M6 straps, which are the pins, keep
+their 4.32 um pitch.
+
+.. list-table:: Static drop at full load (make check-ir, SS, the RTL of commit 477cbca)
+   :header-rows: 1
+
+   * - Grid
+     - Partition VDD
+     - Partition VSS
+     - Top VDD
+     - Top VSS
+     - Sum at 1.25 times, VDD
+     - Sum at 1.25 times, VSS
+   * - First grid (partition M5 at 4.32 um, top M8 and M9 at 25 um)
+     - 1.28%
+     - 1.25%
+     - 2.46%
+     - 2.46%
+     - 4.67%
+     - 4.64%
+   * - Partition M5 at 2.16 um, top M8 and M9 at 6.25 um
+     - 0.25%
+     - 0.23%
+     - 0.87%
+     - 0.82%
+     - 1.41%
+     - 1.30%
 
 Power: idle is no traffic with clocks running, and its standard-cell power must be at most 15% of full-load power. Quarter rate
 is one beat per engine every 64 cycles, and its total power must be at most 40% of full load.

@@ -179,6 +179,22 @@ if {$placed != $ports} {
 }
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance $edge_margin
 
+# bumps
+# one array at BUMP_PITCH, centred on the die, with VDD and VSS alternating in a checkerboard. the M8 and M9 straps
+# below are laid from it, so the array fits any die size.
+proc bump_centres {length} {
+    set pitch $::env(BUMP_PITCH)
+    set count [expr {int(floor(($length - 2 * $::env(BUMP_MARGIN)) / $pitch)) + 1}]
+    set first [expr {round(($length - ($count - 1) * $pitch) * 50.0) / 100.0}]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend centres [expr {$first + $index * $pitch}]
+    }
+    return $centres
+}
+set bump_columns [bump_centres $width]
+set bump_rows [bump_centres $height]
+
 # power grid
 # rails and M5/M6 straps feed the top's own cells. M7 straps cross the partitions' M6 pins and the banks' grids, and
 # M8 and M9 carry the supply from the bumps.
@@ -189,9 +205,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $::env(PDN_RAIL_WIDTH) -followpins
-foreach layer {M5 M6 M7 M8 M9} {
+foreach layer {M5 M6 M7} {
     add_pdn_stripe -grid core -layer $layer -width $::env(PDN_${layer}_WIDTH) -spacing $::env(PDN_${layer}_SPACING) \
         -pitch $::env(PDN_${layer}_PITCH) -offset $::env(PDN_${layer}_OFFSET)
+}
+
+# on M8 and M9 every bump row and column has a VDD strap a quarter of the strap pitch below or west of it and a VSS
+# strap as far above or east. the strap pitch divides the bump pitch, so every pad covers straps of its own net.
+proc strap_start {bump core pitch} {
+    set power [expr {fmod(fmod($bump - $pitch / 4.0 - $core, $pitch) + $pitch, $pitch)}]
+    if {$power < $pitch / 2.0} {
+        return [list POWER [expr {round($power * 1000.0) / 1000.0}]]
+    }
+    return [list GROUND [expr {round(($power - $pitch / 2.0) * 1000.0) / 1000.0}]]
+}
+foreach {layer bump} [list M8 [lindex $bump_rows 0] M9 [lindex $bump_columns 0]] {
+    set strap_pitch $::env(PDN_${layer}_PITCH)
+    if {abs(fmod($::env(BUMP_PITCH), $strap_pitch)) > 1e-6} {
+        error "floorplan: the $layer strap pitch $strap_pitch does not divide the bump pitch $::env(BUMP_PITCH)"
+    }
+    lassign [strap_start $bump $margin $strap_pitch] first offset
+    add_pdn_stripe -grid core -layer $layer -width $::env(PDN_${layer}_WIDTH) \
+        -spacing [expr {$strap_pitch / 2.0 - $::env(PDN_${layer}_WIDTH)}] -pitch $strap_pitch -offset $offset \
+        -starts_with $first
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -238,88 +274,53 @@ if {$clock_x eq ""} {
 }
 place_pin -pin_name $::env(PIN_CLOCK) -layer $::env(PIN_CLOCK_LAYER) -location [list $clock_x 0] -force_to_die_boundary
 
-# bumps
-# one array at BUMP_PITCH with VDD and VSS alternating in a checkerboard. it is set on the M9 and M8 straps so that each
-# bump's pad covers a strap of its own net in both directions; its position is a quarter of the strap pitch from a
-# VDD strap and from a VSS strap. each bump feeds its net at three points along the M9 strap under its pad.
-proc strap_centres {net layer} {
+# feed points
+# each bump feeds its net along every M9 strap of that net that lies whole under its pad, at points BUMP_FEED_STEP
+# apart. the points, each as wide as the strap, stay inside the pad.
+proc m9_centres {net} {
     set centres {}
     foreach swire [[$::block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
-            if {$layer eq "M9"} {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
                 lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}]
-            } else {
-                lappend centres [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $::dbu}]
             }
         }
     }
     lsort -real -unique $centres
 }
-set pitch $::env(BUMP_PITCH)
-set step $::env(PDN_M9_PITCH)
-set reach [expr {$step / 4.0}]
-set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
-set straps [dict create VDD [strap_centres VDD M9] VSS [strap_centres VSS M9]]
-
-# the array is centred on the die as far as the straps allow, and moved by half a strap pitch, to the next point
-# between a VDD and a VSS strap, where an edge bump misses
-proc bump_sources {columns rows} {
-    global straps reach die_width die_height
-    set sources {}
-    foreach x $columns column [lsearch -all $columns *] {
-        foreach y $rows row [lsearch -all $rows *] {
-            set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-            set strap ""
-            foreach centre [dict get $straps $net] {
-                if {abs($centre - $x) <= $::env(BUMP_PAD) / 2.0} {
-                    set strap $centre
-                }
-            }
-            if {$strap eq "" || $x < $::env(BUMP_MARGIN) || $x > $die_width - $::env(BUMP_MARGIN) ||
-                $y < $::env(BUMP_MARGIN) || $y > $die_height - $::env(BUMP_MARGIN)} {
-                return {}
-            }
-            foreach offset [list [expr {-$reach}] 0 $reach] {
-                lappend sources [list $net M9 $strap [expr {$y + $offset}]]
-            }
-        }
-    }
-    return $sources
-}
-set axes {}
-foreach {layer length} [list M9 $die_width M8 $die_height] {
-    set first [lindex [strap_centres VDD $layer] 0]
-    set count [expr {int(floor(($length - 2 * $::env(BUMP_MARGIN)) / $pitch)) + 1}]
-    set start [expr {($length - ($count - 1) * $pitch) / 2.0}]
-    set start [expr {$first + $reach + round(($start - $first - $reach) / $step) * $step}]
-    set candidates {}
-    foreach shift {0 -1 1 -2 2} {
-        lappend candidates [lmap index [lsearch -all [lrepeat $count x] x] { expr {$start + $shift * $step / 2.0 + $index * $pitch} }]
-    }
-    lappend axes $candidates
-}
+set straps [dict create VDD [m9_centres VDD] VSS [m9_centres VSS]]
+set reach [expr {($::env(BUMP_PAD) - $::env(PDN_M9_WIDTH)) / 2.0}]
+set points [expr {int(floor(2 * $reach / $::env(BUMP_FEED_STEP) + 1e-6)) + 1}]
 set sources {}
-foreach columns [lindex $axes 0] {
-    foreach rows [lindex $axes 1] {
-        if {![llength $sources]} {
-            set sources [bump_sources $columns $rows]
+set column 0
+foreach x $bump_columns {
+    set row 0
+    foreach y $bump_rows {
+        set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        set covered 0
+        foreach centre [dict get $straps $net] {
+            if {abs($centre - $x) > $reach + 1e-6} continue
+            incr covered
+            for {set point 0} {$point < $points} {incr point} {
+                set along [expr {($point - ($points - 1) / 2.0) * $::env(BUMP_FEED_STEP)}]
+                lappend sources [list $net M9 $centre [expr {$y + $along}]]
+            }
         }
+        if {!$covered} {
+            error "floorplan: the pad of the $net bump at ($x, $y) covers no M9 strap of its net"
+        }
+        incr row
     }
-}
-if {![llength $sources]} {
-    error "floorplan: no bump array of pitch $pitch puts a strap of its own net under every pad"
+    incr column
 }
 set file [open $results/bumps.tsv w]
 puts $file "net\tlayer\tx\ty"
 foreach source $sources {
     puts $file [format "%s\t%s\t%.3f\t%.3f" {*}$source]
 }
-set bumps [expr {[llength $sources] / 3}]
 close $file
-puts "floorplan: $bumps bumps at $pitch um"
+set bumps [expr {[llength $bump_columns] * [llength $bump_rows]}]
+puts "floorplan: $bumps bumps at $::env(BUMP_PITCH) um, [llength $sources] feed points"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 save_stage floorplan

@@ -62,18 +62,16 @@ export PDN_M7_WIDTH := 0.544
 export PDN_M7_SPACING := 0.128
 export PDN_M7_PITCH := 8.64
 export PDN_M7_OFFSET := 2.16
+# the floorplan places the M8 and M9 straps from the bump array, so they take no offset or spacing here
 export PDN_M8_WIDTH := 1.6
-export PDN_M8_SPACING := 10.9
-export PDN_M8_PITCH := 25
-export PDN_M8_OFFSET := 5
+export PDN_M8_PITCH := 6.25
 export PDN_M9_WIDTH := 1.6
-export PDN_M9_SPACING := 10.9
-export PDN_M9_PITCH := 25
-export PDN_M9_OFFSET := 5
+export PDN_M9_PITCH := 6.25
 
 export BUMP_PITCH := 50
 export BUMP_PAD := 16
 export BUMP_MARGIN := 10
+export BUMP_FEED_STEP := 3.6
 
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
