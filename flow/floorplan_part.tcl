@@ -214,5 +214,36 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
+# a via on a macro's M4 supply pin beside the pin edge leaves its M4 landing 36 nm from the signal wires that leave the
+# pins on the same tracks, under the deck's 40 nm line-end spacing, so the vias within 0.1 um of a macro's side go;
+# every supply pin keeps the vias of the other straps across the macro
+set edge_keepout [um 0.1]
+set outlines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend outlines [$inst getBBox]
+    }
+}
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            if {[[$via getBottomLayer] getName] ne "M4"} continue
+            foreach outline $outlines {
+                if {[$box yMin] < [$outline yMin] || [$box yMax] > [$outline yMax]} continue
+                if {[$box xMax] < [$outline xMin] || [$box xMin] > [$outline xMax]} continue
+                if {[$box xMin] - [$outline xMin] < $edge_keepout || [$outline xMax] - [$box xMax] < $edge_keepout} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+                break
+            }
+        }
+    }
+}
+puts "floorplan: $removed M4 supply vias removed at macro sides"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 save_stage floorplan
