@@ -16,8 +16,9 @@ export FP_REPAIR_GROWTH := 0.08
 export FP_HOLD_AREA := 150
 export FP_X_STEP := 1.728
 export FP_Y_STEP := 2.16
-export FP_WIDTH :=
-export FP_HEIGHT :=
+# the outline is fixed at RTL freeze to what the frozen RTL's area gives (53.7%)
+export FP_WIDTH := 174.528
+export FP_HEIGHT := 140.4
 export FP_TABLE_MACRO := fakeram_256x128
 export FP_MAP_MACRO := fakeram7_64x21
 export FP_WINDOW_MACRO := fakeregfile_128x64
