@@ -31,14 +31,18 @@ ci:
 power-sources: floorplan-top
 	scripts/power_sources.py
 
-# both levels to GDS and their hand-off views, each level's whole sign-off run, then the project's own target checks.
-# every step runs, and the target fails if any of them failed
+# both levels to GDS and their hand-off views, each level's whole sign-off run, then the project's own target checks on
+# the final netlists and layouts. every step runs, and the target fails if any of them failed
+FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.def \
+	CHECK_GATING_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v \
+	CHECK_SCAN_NETLIST_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v)
+lower = $(subst PART,part,$(subst TOP,top,$(1)))
 signoff: handoff
 	@status=0; \
 	scripts/power_sources.py --check || status=1; \
 	signoff run signoff/pme_part.toml || status=1; \
 	signoff run signoff/pme_top.toml || status=1; \
-	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-power || status=1; \
 	$(MAKE) --no-print-directory check-ir || status=1; \
@@ -182,6 +186,7 @@ $(B)/final.odb: $(B)/sums/final
 $(B)/sums/gds: $(B)/final.odb FORCE
 	$(call checksum,$^ flow/gds.py $(BLOCK_GDS) flow/kit.mk,GDS_% KIT_% $(STAGE_VARS))
 $(B)/final.gds: $(B)/sums/gds
+	@rm -f $(B)/final.gds
 	$(call run,gds,GDS_DEF=$(B)/final.def GDS_OUT=$(B)/final.gds $(LAYOUT_SCRIPT) flow/gds.py)
 
 # views of the level for the one above: a LEF and one timing model a corner, each written in a session of its own

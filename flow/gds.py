@@ -6,7 +6,9 @@ import pya
 
 def_file = os.environ["GDS_DEF"]
 out_file = os.environ["GDS_OUT"]
-lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+# the reader takes relative LEF paths from the DEF's folder, so every path is made absolute
+lefs = [os.path.abspath(path) for path in
+        [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()]
 cell_streams = os.environ["KIT_GDS"].split()
 block_streams = os.environ.get("BLOCK_GDS", "").split()
 # the kit's fake memories ship no layout, so they stay empty cells that sign-off takes as black boxes
@@ -98,8 +100,8 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit("gds: no layout for " + ", ".join(sorted(missing)))
 
-# the reader turns a block with a FOREIGN origin about that origin, so each block instance is placed again from the
-# DEF: its oriented outline's lower left corner stands at the component's location
+# each block instance is placed again from the DEF, with its oriented outline's lower left corner at the component's
+# location, so the stream does not rest on how the reader turns a block with a FOREIGN origin
 orientations = {"N": 0, "W": 1, "S": 2, "E": 3, "FS": 4, "FW": 5, "FN": 6, "FE": 7}
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 placements = {}
@@ -113,12 +115,14 @@ for master, places in placements.items():
     instances = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
     if len(instances) != len(places):
         sys.exit(f"gds: {len(instances)} instances of {master} in the layout, {len(places)} in the DEF")
-    # each instance is found by the location that the reader gave it, which is the component's
+    # each instance is found by its outline's corner, or by its origin where the reader turned it about that
     by_location = {(round(x, 3), round(y, 3)): code for x, y, code in places}
     for instance in instances:
-        location = (round(instance.dcplx_trans.disp.x, 3), round(instance.dcplx_trans.disp.y, 3))
+        corner = (round(instance.dbbox().left, 3), round(instance.dbbox().bottom, 3))
+        origin = (round(instance.dcplx_trans.disp.x, 3), round(instance.dcplx_trans.disp.y, 3))
+        location = corner if corner in by_location else origin
         if location not in by_location:
-            sys.exit(f"gds: an instance of {master} at {location} has no component there in the DEF")
+            sys.exit(f"gds: an instance of {master} at {origin} has no component there in the DEF")
         code = by_location.pop(location)
         turned = pya.DTrans(code % 4, code >= 4, 0.0, 0.0) * outline
         instance.dcplx_trans = pya.DCplxTrans(
