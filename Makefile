@@ -326,10 +326,11 @@ check-power:
 # the drop takes the full-load power that check-power writes, and the top's power layers get the flow's resistance
 CHECK_IR_LIMITS ?=
 CHECK_LAYER_RESISTANCE := $(shell sed -n 's/^export LAYER_RESISTANCE := //p' flow/pme_top.mk)
+CHECK_FEED_WIDTH := $(shell sed -n 's/^export PDN_M9_WIDTH := //p' flow/pme_top.mk)
 check-ir:
 	@scripts/check_ir.py --pnr "$(CHECK_PNR)" --libs $(LIBS_SS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
 		--macros $(CHECK_MACROS) --kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) \
-		--layer-resistance "$(CHECK_LAYER_RESISTANCE)" --build $(BUILD) \
+		--layer-resistance "$(CHECK_LAYER_RESISTANCE)" --feed-width $(CHECK_FEED_WIDTH) --build $(BUILD) \
 		--part-lib $(CHECK_PART_VIEWS)/pme_part_ss.lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
 		--power $(CHECK_OUT)/power --spef-dir $(CHECK_OUT)/flat --out $(CHECK_OUT)/ir $(CHECK_IR_LIMITS)
 endif

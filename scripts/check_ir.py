@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--part-lib", required=True, type=pathlib.Path, help="the partition's SS view")
     parser.add_argument("--part-lef", required=True, type=pathlib.Path)
     parser.add_argument("--bumps", type=pathlib.Path, help="the top's bump feed points; default the flow's")
+    parser.add_argument("--feed-width", required=True, type=float, help="width of the M9 straps that the bumps feed, um")
     parser.add_argument("--power", required=True, type=pathlib.Path, help="check-power's output folder")
     parser.add_argument("--spef-dir", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
@@ -102,7 +103,8 @@ def main():
         if not points[net]:
             fail(f"{bumps}: no bump of {net}")
         volts = 0.0 if net == "VSS" else args.supply
-        (out / f"bumps_{net}.txt").write_text("".join(f"{x:.3f}, {y:.3f}, 1.600, {volts:.3f}\n" for x, y in points[net]))
+        (out / f"bumps_{net}.txt").write_text(
+            "".join(f"{x:.3f}, {y:.3f}, {args.feed_width:.3f}, {volts:.3f}\n" for x, y in points[net]))
 
     command = shlex.split(args.pnr)
     common = {
