@@ -8,13 +8,15 @@ budgets are derived in ``doc/plan.rst``.
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle of 577.2 x 288.5 um (run top-01), with data flowing west to east. The stream input pins sit on
+The block is a 2:1 rectangle of 585.792 x 292.824 um, fixed at RTL freeze (run top-03), with data flowing west to east. The stream input pins sit on
 the west edge at the mouth of the channel between the two western partitions, and should face the packet buffer. The match
 output pins sit on the east edge at the mouth of the eastern channel. Register-port and test pins sit on the south edge of the
 centre region. The core clock enters at the southwest corner, where the SoC clock spine ends beside the packet buffer.
 
-Signals route to M7 inside the block. M8 and M9 carry VDD and VSS from the bump array above the block: one array at a 50 um
-pitch, with VDD and VSS alternating in a checkerboard.
+Signals route to M7 inside the block. M8 and M9 carry VDD and VSS from the bump array above the block: one array of 72
+bumps at a 50 um pitch, centred on the block, with VDD and VSS alternating in a checkerboard and 16 um pads. The bump
+centres and the feed points under each pad are written by the floorplan to ``build/pme_top/bumps.tsv``; the static drop
+assumes that the package feeds every bump.
 
 Timing at the boundary
 ----------------------
@@ -68,7 +70,26 @@ its ``reg_clk`` chain. The chain lengths are written by the flow to ``build/pme_
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty for SS, TT and FF, the final netlist, SPEF and the SDC of each mode
-(``constraints/pme_top.sdc``, with ``SIGNOFF_MODE`` set to ``func``, ``shift`` or ``bist``). The routed views are not built
-yet; ``README.rst`` says which stages are complete. Timing and power figures rest on the kit's typical-only SRAM views with a
-10% derate, so they are estimates.
+``make handoff`` builds the hand-off views of both levels from a clean checkout into ``build/pme_top/handoff`` and
+``build/pme_part/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pme_top.gds``
+     - The stream, with the partitions' own streams and the kit's cells; the fake SRAMs are empty cells
+   * - ``pme_top.lef``
+     - Abstract, with the pins and the routing obstructions
+   * - ``pme_top_ss.lib``, ``pme_top_tt.lib``, ``pme_top_ff.lib``
+     - Timing models, each written in a session that loads only its corner
+   * - ``pme_top.v``
+     - Final netlist, with ``pme_part`` as a block; its netlist is ``build/pme_part/handoff/pme_part.v``
+   * - ``pme_top.spef``
+     - Parasitics of the routed top; the partition's are in ``pme_part.spef``
+   * - ``pme_top_func.sdc``, ``pme_top_shift.sdc``, ``pme_top_bist.sdc``
+     - Constraints of each mode as written by the layout tool with the propagated tree; the source is
+       ``constraints/pme_top.sdc`` with ``SIGNOFF_MODE`` set to the mode
+
+Timing and power figures rest on the kit's typical-only SRAM views with a 10% derate, so they are estimates.

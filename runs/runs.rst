@@ -106,3 +106,72 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 4,907 own cells
      - ``signoff-top-01.rst``
 
+   * - signoff-part-02
+     - 47698bb
+     - ``pme_part``
+     - whole sign-off run
+     - +43.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 46,776
+     - 7,124 cells
+     - ``signoff-part-02.rst``
+   * - signoff-top-02
+     - 47698bb
+     - ``pme_top``
+     - whole sign-off run
+     - +4.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - not counted
+     - 5,224 um2 of own cells
+     - ``signoff-top-02.rst``
+   * - part-04
+     - 477cbca
+     - ``pme_part``
+     - hand-off views
+     - +16.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 46,658
+     - 7,111 cells, outline 174.528 x 140.4 um, 53.7% at the floorplan
+     - ``part-04.rst``
+   * - top-03
+     - 477cbca
+     - ``pme_top``
+     - hand-off views
+     - +5.6
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 39,573 own
+     - outline 585.792 x 292.824 um
+     - ``top-03.rst``
+   * - signoff-part-03
+     - 477cbca
+     - ``pme_part``
+     - whole sign-off run, passed
+     - +21.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 46,658
+     - 7,111 cells
+     - ``signoff-part-03.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 477cbca. Its synthesized area at 54% utilization gives the partition outline of
+174.528 x 140.4 um (53.7%), now fixed by ``FP_WIDTH`` and ``FP_HEIGHT`` in ``flow/pme_part.mk``, and the top outline of
+585.792 x 292.824 um that the floorplan derives from it. The last two RTL changes came from failing tests (design review
+rows 24 and 25). From here an RTL change needs a reason from a report, a review or a failing test, and is recorded here
+with that reason.
