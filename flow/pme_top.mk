@@ -127,11 +127,11 @@ export ROUTE_CASE_PORTS := scan_en test_mode
 export ROUTE_SLEW_MARGIN := 20
 
 # repair on the routed layout
-# the routed layout is repaired once more on its extracted wires. setup keeps 15 ps in hand, because sign-off read
-# the bank read data into the partitions 8.2 ps worse than the flow's extraction (signoff-top-03)
-export ECO_SETUP_MARGIN := 15
+# the routed layout is repaired once more on its extracted wires. setup keeps 25 ps in hand, because sign-off read
+# the bank read data into the partitions 8.2 and 13.3 ps worse than the flow's extraction (signoff-top-03 and -04)
+export ECO_SETUP_MARGIN := 25
 export ECO_HOLD_MARGIN := 5
-export ECO_ROUNDS := 4
+export ECO_ROUNDS := 6
 
 # equivalence
 export EQ_CLOCKS := clk reg_clk tck

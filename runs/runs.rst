@@ -146,12 +146,12 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 477cbca
      - ``pme_top``
      - hand-off views
-     - +5.6
+     - +13.3
      - 0
      - +12.3
      - 0
      - 0
-     - 39,573 own
+     - 39,579 own
      - outline 585.792 x 292.824 um
      - ``top-03.rst``
    * - signoff-part-03
@@ -166,6 +166,18 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 46,658
      - 7,111 cells
      - ``signoff-part-03.rst``
+   * - signoff-top-03
+     - 8da8312
+     - ``pme_top``
+     - whole sign-off run
+     - -2.6
+     - -10.1
+     - +11.8
+     - 0
+     - 0
+     - 39,573 own
+     - 4,797 um2 of own cells
+     - ``signoff-top-03.rst``
 
 RTL freeze
 ----------

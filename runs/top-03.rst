@@ -2,7 +2,8 @@ top-03: the top on the frozen partition, with the bump-array grid and the ECO st
 ===================================================================================
 
 The top was rebuilt from synthesis to its hand-off views (``make handoff``, 8 threads) on part-04, with the frozen RTL
-of commit 477cbca and the scripts of commit a60676f. Partition timing comes from its views; flat figures are from
+of commit 477cbca and the scripts of commit a60676f, then taken through its ECO stage again with the settings of
+commit bfc98c4. Partition timing comes from its views; flat figures are from
 ``make check-flat-timing``. Figures after the tree are estimates, because the macros have typical views only.
 
 What stopped the top, and what changed
@@ -15,22 +16,28 @@ What stopped the top, and what changed
   ``u_part3/node_rsp_data``, with the banks clocked about 350 ps after the partition pins. Clocking every bank one tree
   level earlier, in a trial build, made it worse (-6.2 ps), since the write paths into the banks then lost as much. The
   new ECO stage repairs on the extracted routed layout, routes again every net on a changed cell, and repeats while setup
-  misses 5 ps or hold misses 5 ps (commit a04f379).
+  or hold misses its margin (commit a04f379). Sign-off then read these paths 8.2 ps worse than the flow (signoff-top-03),
+  so the top's ECO keeps 15 ps of setup in hand over up to four rounds (commit bfc98c4).
 - V6 cut spacing. An inner bank's east edge fell under a VSS M7 strap, and the bank grid's M6 to M7 vias stood beside
   the core grid's: 160 router violations along that strap. The bank columns now step west until no bank edge lies under
   a strap pair (commit b4925ac).
 - Grid. M8 and M9 carry 1.6 um straps of alternating rails every 3.125 um, fed at five points under each pad (commit
   42fd043; the plan's budgets give the derivation).
 
-ECO rounds on this build:
+ECO rounds with 5 ps and then with 15 ps of setup in hand, on the same routed layout:
 
 .. code-block:: text
 
-   eco: round 1 starts at setup -8.9 ps, hold 10.5 ps
-   eco: round 1, 71 cells changed, 154 nets routed again
-   eco: round 2 starts at setup 0.6 ps, hold 12.3 ps
-   eco: round 2, 9 cells changed, 17 nets routed again
-   eco: round 3 starts at setup 5.6 ps, hold 12.3 ps
+   eco: round 1 starts at setup -8.9 ps, hold 10.5 ps        eco: round 1 starts at setup -8.9 ps, hold 10.5 ps
+   eco: round 1, 71 cells changed, 154 nets routed again     eco: round 1, 221 cells changed, 465 nets routed again
+   eco: round 2 starts at setup 0.6 ps, hold 12.3 ps         eco: round 2 starts at setup 8.2 ps, hold 12.3 ps
+   eco: round 2, 9 cells changed, 17 nets routed again       eco: round 2, 60 cells changed, 126 nets routed again
+   eco: round 3 starts at setup 5.6 ps, hold 12.3 ps         eco: round 3 starts at setup 14.1 ps, hold 12.3 ps
+                                                             eco: round 3, 9 cells changed, 18 nets routed again
+                                                             eco: round 4 starts at setup 7.1 ps, hold 12.3 ps
+                                                             eco: round 4, 6 cells changed, 12 nets routed again
+
+The figures below are those of the layout with 15 ps in hand (+13.3 ps at the end of its last round).
 
 Results
 -------
@@ -43,22 +50,22 @@ Results
      - top-03
    * - Setup WNS at SS, flow's extraction
      - +4.9 ps
-     - +5.6 ps
+     - +13.3 ps
    * - Hold WNS at FF, flow's extraction
      - +5.9 ps
      - +12.3 ps
    * - Flat setup (SS) and hold (FF)
      - +4.9 ps, +4.0 ps
-     - +5.6 ps, +7.5 ps
+     - +13.3 ps, +7.5 ps
    * - Flat clock insertion and skew at SS
      - 482.8 to 549.0 ps, 66.2 ps
-     - 503.5 to 586.0 ps, 82.5 ps
+     - 503.8 to 586.6 ps, 82.8 ps
    * - Router, wiring and antenna violations
      - 0
      - 0
    * - Own cells (taps and fill left out)
      - 39,603
-     - 39,573
+     - 39,579
    * - Outline
      - 585.8 x 292.8 um
      - 585.792 x 292.824 um
@@ -66,7 +73,7 @@ Results
      - 4.07%, 3.58%
      - 1.26%, 1.18%
 
-The latest flat sink is a bank's clock pin (``g_bank[4].u_bank.u_sram.u_macro/clk``), 9 ps inside the 595 ps limit.
+The latest flat sink is a bank's clock pin (``g_bank[4].u_bank.u_sram.u_macro/clk``), 8.4 ps inside the 595 ps limit.
 Flat setup equals the top's own figure, since the worst path ends at a partition pin; flat hold is 4.8 ps under the
 top's own +12.3 ps and equal to the partition's own +7.5 ps.
 
