@@ -146,12 +146,12 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 477cbca
      - ``pme_top``
      - hand-off views
-     - +13.3
+     - +25.1
      - 0
      - +12.3
      - 0
      - 0
-     - 39,579 own
+     - 40,784 own
      - outline 585.792 x 292.824 um
      - ``top-03.rst``
    * - signoff-part-03
@@ -178,6 +178,18 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 39,573 own
      - 4,797 um2 of own cells
      - ``signoff-top-03.rst``
+   * - signoff-top-04
+     - bfc98c4
+     - ``pme_top``
+     - whole sign-off run
+     - -0.04
+     - -0.04
+     - +11.8
+     - 0
+     - 0
+     - 39,579 own
+     - 4,804 um2 of own cells
+     - ``signoff-top-04.rst``
 
 RTL freeze
 ----------
