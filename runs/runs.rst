@@ -190,6 +190,18 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 39,579 own
      - 4,804 um2 of own cells
      - ``signoff-top-04.rst``
+   * - signoff-top-05
+     - 70a19f0
+     - ``pme_top``
+     - whole sign-off run, passed
+     - +22.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 40,784 own
+     - 
+     - ``signoff-top-05.rst``
 
 RTL freeze
 ----------
