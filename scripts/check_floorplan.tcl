@@ -24,6 +24,7 @@ set targets {
               tdo bottom_centre trst_n bottom_centre test_mode bottom_centre scan_en bottom_centre scan_in* bottom_centre
               scan_out* bottom_centre rst_n bottom_centre clk southwest}
         partitions {southwest R0 northwest MX southeast MY northeast R180}
+        channel 12.0
     }
 }
 set target [dict get $targets $design]
@@ -43,6 +44,9 @@ if {[dict exists $target utilization] && abs(100.0 * $::env(FP_UTILIZATION) - [d
 }
 if {[dict exists $target supply_pins] && $::env(PDN_PIN_LAYER) ne [dict get $target supply_pins]} {
     fault "settings: supply pins on $::env(PDN_PIN_LAYER)"
+}
+if {[dict exists $target channel] && $::env(FP_PARTITION_CHANNEL) > [dict get $target channel]} {
+    fault "settings: FP_PARTITION_CHANNEL is $::env(FP_PARTITION_CHANNEL)"
 }
 
 # utilization: cells, taps and macros over the core
@@ -234,6 +238,46 @@ if {[dict exists $target partitions]} {
         if {[$inst getOrient] ne [dict get $target partitions $corner]} {
             fault "partition [$inst getName]: [$inst getOrient] in the $corner corner"
         }
+    }
+}
+
+# channels between partitions
+# two partitions that face each other with no other macro between them form a channel, measured between their
+# outlines. the gap between the western and eastern partitions holds the banks, so it is the centre region instead.
+if {[dict exists $target channel]} {
+    set limit [dict get $target channel]
+    set parts [lmap inst $macros { if {[[$inst getMaster] getName] eq $::env(FP_PARTITION_MACRO)} { set inst } else continue }]
+    set channels 0
+    foreach first $parts {
+        foreach second [lrange $parts [expr {[lsearch $parts $first] + 1}] end] {
+            lassign [box_list [$first getBBox]] axl ayl axh ayh
+            lassign [box_list [$second getBBox]] bxl byl bxh byh
+            if {$axl < $bxh && $bxl < $axh} {
+                set gap [list [expr {max($axl, $bxl)}] [expr {min($ayh, $byh)}] [expr {min($axh, $bxh)}] [expr {max($ayl, $byl)}]]
+                set width [expr {[lindex $gap 3] - [lindex $gap 1]}]
+                set place [expr {$axl + $axh < [$die xMax] ? "west" : "east"}]
+            } elseif {$ayl < $byh && $byl < $ayh} {
+                set gap [list [expr {min($axh, $bxh)}] [expr {max($ayl, $byl)}] [expr {max($axl, $bxl)}] [expr {min($ayh, $byh)}]]
+                set width [expr {[lindex $gap 2] - [lindex $gap 0]}]
+                set place [expr {$ayl + $ayh < [$die yMax] ? "south" : "north"}]
+            } else {
+                continue
+            }
+            set names "[$first getName] and [$second getName]"
+            set between [lmap inst $macros { if {$inst ni [list $first $second] && [overlaps $gap [box_list [$inst getBBox]]]} { set inst } else continue }]
+            if {[llength $between]} {
+                puts [format "centre region %s, %s: %.3f um, %d macros between" $place $names [um $width] [llength $between]]
+                continue
+            }
+            incr channels
+            puts [format "channel %s, %s: %.3f um (at most %.3f um)" $place $names [um $width] $limit]
+            if {$width > round($limit * $dbu)} {
+                fault [format "channel %s, %s: %.3f um, over %.3f um" $place $names [um $width] $limit]
+            }
+        }
+    }
+    if {!$channels} {
+        fault "channels: no two partitions face each other"
     }
 }
 
