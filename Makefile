@@ -227,10 +227,13 @@ early: $(B)/stitched.def
 
 $(B)/stitched.def: $(B)/stitched.odb
 
-# placement picture of the level; the partition's is committed as doc/pme_part_placed.png
-picture: $(B)/place.def
-	PICTURE_DEF=$(B)/place.def PICTURE_PNG=$(abspath $(B))/placed.png PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
-		$(LAYOUT_SCRIPT) scripts/picture.py
+# placement picture of the level, or with PICTURE_STAGE=final the routed level; the partition's placement is committed
+# as doc/pme_part_placed.png and the routed top as doc/pme_top_routed.png
+PICTURE_STAGE ?= place
+PICTURE_NAME = $(if $(filter final,$(PICTURE_STAGE)),routed,placed)
+picture: $(B)/$(PICTURE_STAGE).def
+	PICTURE_DEF=$(B)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(B))/$(PICTURE_NAME).png PICTURE_STAGE=$(PICTURE_STAGE) \
+		PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(LAYOUT_SCRIPT) scripts/picture.py
 
 # runs a script of one's own in the level's settings: make LEVEL=pme_part tcl TCL=file.tcl
 tcl:
