@@ -6,7 +6,8 @@ three instances cover 400 Gb/s. Each byte is mapped to one of 32 classes and ste
 starts a body walk, which compares the bytes after the hit with path-compressed trie nodes held in eight shared banks. The block
 is built in ASAP7 as two levels: ``pme_part``, a match partition hardened once and placed four times, and ``pme_top``, which holds
 the partitions, the banks, the crossbars, the stream dispatcher, the match merge, the register port, the test access port and the
-top memory BIST. What is seen at the ports and registers is given in ``doc/interface.rst``.
+top memory BIST. What is seen at the ports and registers is given in the interface specification (Interface of the
+pattern match engine).
 
 Data flow
 ---------
@@ -154,18 +155,18 @@ chunks are searched when a match is attributed, so chunks longer than 32 KB neve
 Hit pool
 ~~~~~~~~
 
-An entry holds the node, the position ``p`` at which the node's visit starts, a phase (path, or branch with the path done),
-the first byte ``need`` that the walk waits for, ``end_min`` (the earliest byte at which a further match can end), the limit,
-and valid and busy bits. A new entry has ``p = h + 1``, phase path, ``need = h + 1`` and ``end_min = h``. An entry is runnable
-when it is not busy and either ``need > limit`` (it can only finish on the bytes present), or ``need`` is present and the nine bytes from ``p`` are
-present, the head has stepped every byte present, or the pool is full. Without the last case a full pool, a waiting head and an
-entry with fewer than nine bytes left would wait for each other once no byte can arrive. An entry that has not been visited
-since its last suspension (``need`` after ``end_min``) is also runnable once the head has stepped every byte present, even
-with ``need`` absent, because a hit on the last byte of a continued chunk may still end an empty-body match on that byte. Its
-visit reports such a match and suspends again, or ends the walk. ``ENGINE_STATUS`` counts the entries in the pool, so a walk
-that ends without needing the absent byte is no longer counted. A walker takes a runnable entry, marks it busy and returns it
-either freed or suspended with new node, ``p``, phase, ``need`` and ``end_min``. The cut rule of ``doc/interface.rst`` frees
-every entry at once.
+An entry holds the node, the position ``p`` at which the node's visit starts, a phase (path, or branch with the path done), the
+first byte ``need`` that the walk waits for, ``end_min`` (the earliest byte at which a further match can end), the limit, and
+valid and busy bits. A new entry has ``p = h + 1``, phase path, ``need = h + 1`` and ``end_min = h``. An entry is runnable when
+it is not busy and either ``need > limit`` (it can only finish on the bytes present), or ``need`` is present and the nine bytes
+from ``p`` are present, the head has stepped every byte present, or the pool is full. Without the last case a full pool, a
+waiting head and an entry with fewer than nine bytes left would wait for each other once no byte can arrive. An entry that has
+not been visited since its last suspension (``need`` after ``end_min``) is also runnable once the head has stepped every byte
+present, even with ``need`` absent, because a hit on the last byte of a continued chunk may still end an empty-body match on
+that byte. Its visit reports such a match and suspends again, or ends the walk. ``ENGINE_STATUS`` counts the entries in the
+pool, so a walk that ends without needing the absent byte is no longer counted. A walker takes a runnable entry, marks it busy
+and returns it either freed or suspended with new node, ``p``, phase, ``need`` and ``end_min``. The cut rule of the interface
+specification (Records) frees every entry at once.
 
 Body walker
 ~~~~~~~~~~~
@@ -258,7 +259,9 @@ Full scan covers every flop in the ``core_clk`` and ``reg_clk`` domains except t
 for ``SDFH`` scan flops after the floorplan and stitches chains by location after global placement. A chain stays in one clock
 domain and never ends on a synchronizer's first stage. Each partition has eight chains and the top four (three ``core_clk``
 chains and one ``reg_clk`` chain), with at most 1,500 flops a chain. The first synthesis gave a partition 9,724 flops, more
-than four chains of 1,500 hold, so the partition has eight.
+than four chains of 1,500 hold, so the partition has eight. In the frozen design a partition's 8,292 flops form chains of
+1,036 and 1,037 (part-04), and the top's 3,313 scanned flops form ``core_clk`` chains of 1,075, 1,076 and 1,076 and a
+``reg_clk`` chain of 86 (top-03).
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``pme_clock_gate``, with the test enable tied to ``scan_en``. There is one gate for
 each engine, pool, walker, bank and top unit, and synthesis adds gates for register groups with a common enable. At least 90% of
@@ -267,70 +270,107 @@ flops are behind a gate. Idle engines and walkers stop their clocks and their ma
 Floorplan
 ---------
 
-The top is a 2:1 rectangle, 577.2 x 288.5 um (see Sizes), with data flowing west to east. The four partitions stand in the corners,
-two at each end, with a 12 um channel between the northern and southern partition of each pair. The southwest partition is
+The top is a 2:1 rectangle of 585.792 x 292.824 um (run top-03, see Sizes), with data flowing west to east. The four partitions
+stand in the corners, two at each end, with a channel between the northern and southern partition of each pair. The floorplan
+sets the channel to 12 um and then moves the northern partitions up to the next position at which their mirrored M4 pins fall on
+the top's tracks, half an M4 pitch off the grid. Both channels are therefore 12.024 um wide (top-03), 24 nm over the
+specification's 12 um. ``make check-floorplan`` measures them and fails on this, and it stays open. The southwest partition is
 placed R0, northwest MX, southeast MY and northeast R180, so one abstract serves all four and every partition's signal pins face
 the centre region. The centre holds the eight banks in a north row and a south row of four, with pin edges facing a shared logic
 column, and the crossbar, dispatcher, merge and register logic in the band between the rows. Stream pins sit on the west edge at
-the mouth of the west channel and match pins on the east edge at the mouth of the east channel. Register and test pins sit on the
-south edge of the centre region. The clock enters at the southwest corner and is carried on M6 and M7 to a tap point at the die
-centre, from which equal branches feed the four partition clock pins and the centre logic.
+the mouth of the west channel and match pins on the east edge at the mouth of the east channel. Register and test pins sit on
+the south edge of the centre region. The clock enters on M7 at the south edge, 7.888 um from the southwest corner (top-03), in
+the first gap between the top's M7 straps. Its trunk rises on M7 over the southwest partition to the west channel and runs along
+the channel on M6 to a tap point at the die centre, from which equal branches feed the four partition clock pins and the centre
+logic.
 
-In a partition, the four transition tables stand along the outer south edge with their pin edges facing their engines, since
-the step loop runs from ``rd_out`` to ``addr_in``. Two 84 um tables do not fit along the 138 um west edge, so all four stand
-on the south edge in mirrored pairs, each pair's pin edges facing the engine logic between them. Each class map sits beside
-its engine, and the window macro beside the walkers near
-the centre-facing edge. Partitions route M1 to M6 and bring VDD and VSS out on M6. The top routes signals to M7; M7 straps join
-the partitions' M6 pins, and M8 and M9 carry power from the bump array. The bumps form one array at a 50 um pitch, centred on
-the die, with VDD and VSS alternating in a checkerboard, so that bumps of one rail stand 71 um apart on the diagonals and
-100 um apart along a row, and the drop is analysed with the bumps that the package really provides. The M8 and M9 straps are
-placed from the array, so the array fits any die size. The grid sizes are derived under Budgets.
+In a partition, the four transition tables stand along the outer south edge with their pin edges facing their engines, since the
+step loop runs from ``rd_out`` to ``addr_in``. Two 84 um tables do not fit along the 138 um west edge, so all four stand on the
+south edge in mirrored pairs, each pair's pin edges facing the engine logic between them. Each class map sits beside its engine,
+and the window macro beside the walkers near the centre-facing edge. Partitions route M1 to M6 and bring VDD and VSS out on M6.
+The top routes signals to M7; M7 straps join the partitions' M6 pins, and M8 and M9 carry power from the bump array. The bumps
+form one array at a 50 um pitch, centred on the die (12 columns and 6 rows, 72 bumps on the frozen outline), with VDD and VSS
+alternating in a checkerboard, so that bumps of one rail stand 71 um apart on the diagonals and 100 um apart along a row, and
+the drop is analysed with the bumps that the package really provides. The M8 and M9 straps are placed from the array, so the
+array fits any die size. The grid sizes are derived under Budgets.
 
-.. list-table:: Sizes
+.. figure:: pme_top_routed.png
+   :width: 800
+   :alt: pme_top after routing (run top-03)
+
+   The routed top of run top-03: the four partitions and the eight banks, the top's own wires by layer pair, the clock
+   trunk from the clock pin, and each pin group beside its edge. ``make picture-top PICTURE_STAGE=final`` draws it from the
+   top's final DEF into ``build/pme_top/routed.png``.
+
+.. list-table:: Sizes (runs in parentheses)
    :header-rows: 1
 
    * -
      - Partition, first estimate
-     - Partition, run part-02
+     - Partition, frozen design
      - Top, first estimate
-     - Top, run top-01
+     - Top, frozen design
    * - Cells after synthesis
      - 24,000
-     - 37,149
+     - 37,458 (signoff-part-03)
      - 17,000 own
-     - 23,221 own
+     - 23,247 own (signoff-top-05)
    * - Flops
      -
-     - 8,292
+     - 8,292 (part-04)
      -
-     - 3,367
+     - 3,367 (top-03)
+   * - Cells placed and routed, taps and fill left out
+     -
+     - 46,658 (part-04)
+     -
+     - 40,784 own (top-03)
    * - Cell area after synthesis
      - about 3,600 um2
-     - 5,611 um2
+     - 5,634 um2 (part-04)
      - about 2,600 um2
+     - 3,044 um2 (top-03)
+   * - Cell area routed
      -
+     - 7,111 um2 (signoff-part-03)
+     -
+     - 5,112 um2 (signoff-top-05)
    * - Added by scan, repair, tree, hold buffers and taps
      - about 600 um2
-     - 1,372 um2
+     - 1,477 um2
      - about 500 um2
-     -
+     - 2,068 um2
    * - Macros
      - 6,146 um2
      - 6,146 um2
      - 22,344 um2
      - 22,344 um2 and four partitions
+   * - Utilization
+     - 54%
+     - 53.7% at the floorplan (part-04), 56.1% routed (signoff-part-03)
+     -
+     -
    * - Outline
-     - about 156 x 124 um at 54%
-     - 174.5 x 138.2 um at 54.1%
+     - about 156 x 124 um
+     - 174.528 x 140.4 um (part-04)
      - about 520 x 260 um
-     - 577.2 x 288.5 um
+     - 585.792 x 292.824 um (top-03)
+   * - Die area, against the specification's goal
+     -
+     - 24,503.7 um2, goal 24,504 um2 (signoff-part-03)
+     -
+     - 171,534 um2, goal 171,534 um2 (signoff-top-05)
 
 The partition outline is derived from the synthesized cell area, the scan flops' extra area, an 8% allowance for timing
 repair and the clock tree, 150 um2 of hold buffers at the macro inputs and the taps, together with the macros, at 54%
-utilization and the aspect ratio that the four tables need along the south edge. The top takes two partitions and a 12 um
-channel for its height, and twice that for its width. The hit pool depth was lowered to 4 after the first synthesis (45,089
-cells at depth 8), which is the lowest accepted value; the remaining excess over the estimate comes from the pools' position
-compares, the chunk slots and the two-word prefetch of each engine.
+utilization and the aspect ratio that the four tables need along the south edge, rounded up to the placement steps
+(1.728 um across and 2.16 um up). For the frozen RTL this gave 174.528 x 140.4 um at 53.7% (part-04). That outline is now
+fixed in the partition's settings, and the specification's die-area goal of 24,504 um2 is its area. The top's height is two
+partitions and the channel as placed (140.4 + 12.024 + 140.4 um), and its width is twice the height rounded up to the
+1.728 um step, which gives 585.792 x 292.824 um and the goal of 171,534 um2. The hit pool depth was lowered to 4 after the
+first synthesis (45,089 cells at depth 8), which is the lowest accepted value; the remaining excess over the estimate comes
+from the pools' position compares, the chunk slots and the two-word prefetch of each engine. The cell areas after
+synthesis are the synthesis reports' totals less the macros, and the added area is the routed cell area less that figure.
 
 Budgets
 -------
@@ -358,7 +398,10 @@ come. The second is cut only after 4,096 cycles, so that a flow that keeps sendi
 way, and back-pressure of up to that length cuts nothing.
 
 Clock: insertion delay at most 595 ps from the entry point, shared as at most 300 ps to a partition pin and at most 260 ps from
-the pin to a sink, with 35 ps in reserve. Skew at most 100 ps over all core-clock sinks of both levels, measured flat.
+the pin to a sink, with 35 ps in reserve. Skew at most 100 ps over all core-clock sinks of both levels, measured flat. The
+frozen design reaches its sinks 504.8 to 587.8 ps after the entry point with 83.1 ps of skew at SS (top-03,
+``make check-flat-timing``), but a partition's mean arrival from its pin is 303.8 ps (signoff-part-03), over its 260 ps
+share, which stays open. These figures are estimates, because the macros have typical-only views.
 
 IR drop: the specification allows 3% at 1.25 times full-load power, which is 2.4% at full load, shared as 0.4% inside a
 partition (from its M6 pins) and 2.0% at the top (from the bumps to the partition pins and the top cells). Power and drop are
@@ -367,7 +410,7 @@ measured at SS.
 The top's first grid had 1.6 um M8 and M9 straps every 25 um for each rail, and each pad fed the one M9 strap of its rail
 under it. At the worst bank, 40% of the drop lay in M8, 25% in M7 and 20% in M9, because the current spread from each pad
 through straps that covered 6.4% of each layer for each rail. M8 and M9 carry no signals, so they are filled far more
-densely. Each rail has a 1.6 um strap, the width that the decks have passed, every 6.25 um on both layers, 1.5 um from the
+densely. Each rail has a 1.6 um strap, the width that the decks have passed, every 6.25 um on both layers, 1.525 um from the
 other rail's straps, where wide metal needs 1.0 um. This pitch divides the bump pitch, and the straps stand a quarter pitch
 either side of every bump row and column, so each pad covers two straps of its own rail whole. Each of them is fed at five
 points 3.6 um apart along the 14.4 um under the pad. The partition pins and banks then lie about 0.6% below the bumps.
@@ -381,7 +424,10 @@ core straps. About 70% of their drop lies in the M1 and M2 rails between M5 stra
 from M2 to M5. M5 straps every 2.16 um instead of 4.32 um halve that run of rail. The M6 straps, which are the pins, keep
 their 4.32 um pitch.
 
-.. list-table:: Static drop at full load (make check-ir, SS, the RTL of commit 477cbca)
+The table gives the drop that ``make check-ir`` finds at SS, as estimates. The first two rows are trial layouts on the RTL of
+commit 477cbca, and the last is the frozen design.
+
+.. list-table:: Static drop at full load
    :header-rows: 1
 
    * - Grid
@@ -405,6 +451,13 @@ their 4.32 um pitch.
      - 0.82%
      - 1.41%
      - 1.30%
+   * - Final layouts with the second grid (part-04 and top-03)
+     - 0.25%
+     - 0.23%
+     - 0.75%
+     - 0.72%
+     - 1.26%
+     - 1.18%
 
 Power: idle is no traffic with clocks running, and its standard-cell power must be at most 15% of full-load power. Quarter rate
 is one beat per engine every 64 cycles, and its total power must be at most 40% of full load.
