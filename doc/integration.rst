@@ -2,21 +2,125 @@ Integration notes
 =================
 
 The PME is delivered as one hard block, ``pme_top``, with the four partitions and 44 SRAM macros inside it. These notes give
-what the chip needs around it. Ports, records and registers are specified in ``doc/interface.rst``, and the floorplan and
-budgets are derived in ``doc/plan.rst``.
+what the chip needs around it. Ports, records and registers are specified in the interface specification (Interface of the
+pattern match engine), and the floorplan and budgets are derived in the design plan (Pattern match engine: design plan,
+sections Floorplan and Budgets), whose floorplan picture shows the routed block with its pin groups and clock entry. Every
+figure below names the run that gave it. Runs top-03 and part-04 are the frozen design.
 
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle of 585.792 x 292.824 um, fixed at RTL freeze (run top-03), with data flowing west to east. The stream input pins sit on
-the west edge at the mouth of the channel between the two western partitions, and should face the packet buffer. The match
-output pins sit on the east edge at the mouth of the eastern channel. Register-port and test pins sit on the south edge of the
-centre region. The core clock enters at the southwest corner, where the SoC clock spine ends beside the packet buffer.
+The block is a 2:1 rectangle of 585.792 x 292.824 um, fixed at RTL freeze (top-03), with data flowing west to east. It is
+meant to be placed R0, so that the stream pins face the packet buffer on the west and the clock pin lies at the southwest
+corner, where the SoC clock spine ends. Signals route on M2 to M7 inside the block. The abstract blocks M1 to M9 over the
+whole outline, so no chip wire crosses the block, and its supply pins are the M9 straps.
 
-Signals route to M7 inside the block. M8 and M9 carry VDD and VSS from the bump array above the block: one array of 72
-bumps at a 50 um pitch, centred on the block, with VDD and VSS alternating in a checkerboard and 16 um pads. The bump
-centres and the feed points under each pad are written by the floorplan to ``build/pme_top/bumps.tsv``; the static drop
+.. list-table:: Pin map from the final DEF of top-03, with spans along the edge from the die origin
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+   * - West
+     - stream
+     - ``s_axis_tdata[127:0]``, ``s_axis_tkeep[15:0]``, ``s_axis_tdest[3:0]``, ``s_axis_tuser[16:0]``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+     - 168
+     - M4, M6
+     - y 140.928 to 151.896
+   * - East
+     - match
+     - ``m_match_data[63:0]``, ``m_match_valid``, ``m_match_ready``
+     - 66
+     - M4, M6
+     - y 140.928 to 149.784
+   * - South
+     - register
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - 85
+     - M5, M7
+     - x 285.184 to 296.376
+   * - South
+     - test
+     - ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``scan_in[35:0]``,
+       ``scan_out[35:0]``
+     - 80
+     - M5, M7
+     - x 296.448 to 409.272
+   * - South, at the southwest corner
+     - clock
+     - ``clk``
+     - 1
+     - M7
+     - x 7.872 to 7.904
+   * - Over the block
+     - supply
+     - ``VDD``, ``VSS``
+     - 94 straps each
+     - M9
+     - 1.6 um straps across the full height, each rail every 6.25 um
+
+The west and east pins stand in the mouths of the channels between the northern and southern partitions (y 140.4 to
+152.424). The register and test groups share the south edge of the centre region, between the partition columns (x 174.528
+to 411.264). Each group is given a stretch in proportion to its pin count, and the register pins are placed at the eastern
+end of theirs. The groups are set by ``PIN_GROUP_*`` and ``PIN_SIDE_*`` in the top's flow settings.
+
+Clock entry
+-----------
+
+``clk`` enters on M7 at the south edge, with its pin centred 7.888 um from the southwest corner (x 7.872 to 7.904 um, y 0 to
+0.07 um), in the first gap of at least 4 um between the block's M7 straps. Inside, the clock trunk rises on M7 over the
+southwest partition, runs along the west channel on M6 to a tap at the die centre, and branches equally to the four partition
+clock pins and the top's own tree.
+
+.. list-table:: Clock figures (estimates, typical-only SRAM views)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Insertion from the ``clk`` pin to every core-clock sink, at SS, measured flat
+     - 504.8 to 587.8 ps (limit 595 ps)
+     - top-03
+   * - Skew over every core-clock sink of both levels, at SS
+     - 83.1 ps (limit 100 ps)
+     - top-03
+   * - Mean arrival at a partition's registers from its own clock pin, at SS
+     - 303.8 ps (the plan's share is 260 ps, open)
+     - signoff-part-03
+
+Power and bumps
+---------------
+
+M8 and M9 carry VDD and VSS from one bump array above the block, with VDD and VSS alternating in a checkerboard. Along each
+side the floorplan places as many bumps at the 50 um pitch as keep their centres at least 10 um inside the die edge, and
+centres them (rounded to 10 nm). Each bump feeds the two M9 straps of its rail under its pad at five points 3.6 um
+apart. The floorplan writes these feed points to ``build/pme_top/bumps.tsv`` (net, layer, x, y), and sign-off's static drop
 assumes that the package feeds every bump.
+
+.. list-table:: Bump array (top-03)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bumps
+     - 72, in 12 columns and 6 rows at a 50 um pitch
+   * - Column centres
+     - x = 17.9 + 50i um, i = 0 to 11 (17.9 to 567.9 um)
+   * - Row centres
+     - y = 21.41 + 50j um, j = 0 to 5 (21.41 to 271.41 um)
+   * - Rail
+     - VDD where i + j is even (the southwest bump at 17.9, 21.41 um), VSS where it is odd, 36 of each
+   * - Pad
+     - 16 um square
+   * - Feed points
+     - 10 a bump on M9, 720 in all
+   * - Static drop at full load, SS (estimate)
+     - 1.09% at the top (signoff-top-05), 0.19% in a partition (signoff-part-03)
 
 Timing at the boundary
 ----------------------
@@ -44,17 +148,45 @@ Timing at the boundary
      - 40% of the period
 
 Budgets count from the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load on
-every port. The three clocks are asynchronous to each other. ``rst_n``, ``reg_rst_n`` and ``trst_n`` assert asynchronously
-and are released through synchronizers (``trst_n`` directly at the TAP), so they need no timing beyond one period of their
-clock.
+every port. The three clocks are asynchronous to each other.
 
-Bring-up
---------
+Resets and bring-up
+-------------------
 
-1. Apply ``rst_n``, ``reg_rst_n`` and ``trst_n`` together with the clocks running, and release them in any order.
-2. Load each engine's class map, transition table and ``ROOT_BASE``, and the bank rows, through the register port. Writes to
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Asserted
+     - Released
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - asynchronously
+     - through a two-stage synchronizer, bypassed while ``test_mode`` is high
+     - the core, both levels
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - asynchronously
+     - through a two-stage synchronizer, bypassed while ``test_mode`` is high
+     - the register port's side of the bridge
+   * - ``trst_n``
+     - ``tck``
+     - asynchronously
+     - directly at the TAP
+     - the TAP and its BIST request
+
+The releases need no timing beyond one period of their clock. What each reset clears and keeps is given in the interface
+specification (Resets). Bring-up runs in this order:
+
+1. With the clocks running and ``test_mode`` and ``scan_en`` low, assert ``rst_n``, ``reg_rst_n`` and ``trst_n`` together.
+   ``trst_n`` must be asserted no later than the release of ``rst_n``, because the TAP's BIST request holds the core in reset
+   and has no value until the TAP is reset.
+2. Release the three resets in any order.
+3. Load each engine's class map, transition table and ``ROOT_BASE``, and the bank rows, through the register port. Writes to
    the broadcast window load all 16 engines at once. ``STATUS.tables_invalid`` falls with the first table write.
-3. Stream chunks. Beats should be spread over the engines, because one engine scans one byte per cycle.
+4. Stream chunks. Beats should be spread over the engines, because one engine scans one byte per cycle.
 
 Memory BIST runs through the TAP: load ``MBIST_CTRL`` with 1, poll ``MBIST_STATUS`` until done, then load ``MBIST_CTRL`` with 0
 and reload the tables. The core is held in reset during the run, so the stream and the register port stop.
@@ -62,16 +194,70 @@ and reload the tables. The core is held in reset during the run, so the stream a
 Test
 ----
 
-``test_mode`` high bypasses the reset synchronizers so that scan controls the resets; ``scan_en`` high shifts all 36 chains.
-Chains 0 to 31 are the partitions' (chain 8p + c is chain c of partition p), 32 to 34 are the top's ``core_clk`` chains and 35
-its ``reg_clk`` chain. The chain lengths are written by the flow to ``build/pme_top/scan_chains.tsv`` and
-``build/pme_part/scan_chains.tsv``. The TAP's own flops are not scanned.
+The block has three modes, and the hand-off constraints hold one SDC for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``, ``reg_clk``, ``tck``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - 0.909 ns, 5 ns, 10 ns
+     - Operation, and scan capture at the functional clock
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns, 10 ns, 10 ns
+     - Scan shift through all 36 chains, with the reset synchronizers bypassed so that scan controls the resets
+   * - ``bist``
+     - 0
+     - 0
+     - 0.909 ns, 5 ns, 10 ns
+     - Memory BIST, started through the TAP, with the partitions' BIST select held at 1
+
+Chain 8p + c is chain c of partition p. Every scan flop drives the next scan input from its inverting output (QN), so a bit
+is inverted at every flop that it passes. The flow writes each chain's order from ``scan_in`` (position 0) to
+``build/pme_part/scan_chains.tsv`` and ``build/pme_top/scan_chains.tsv`` (chain, clock, position, instance). The TAP's own
+flops are not scanned.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops a chain
+     - Run
+   * - 0 to 31
+     - partition ``p = chain / 8``, chain ``c = chain mod 8``
+     - ``core_clk``
+     - 1,036 for even ``c``, 1,037 for odd ``c`` (8,292 a partition)
+     - part-04
+   * - 32, 33, 34
+     - top
+     - ``core_clk``
+     - 1,075, 1,076, 1,076
+     - top-03
+   * - 35
+     - top
+     - ``reg_clk``
+     - 86
+     - top-03
+
+The longest chain holds 1,076 flops, so a full load takes 1,076 shift cycles, 10.76 us at the 100 MHz shift clock, and
+36,481 flops are scanned in all.
 
 Views
 -----
 
 ``make handoff`` builds the hand-off views of both levels from a clean checkout into ``build/pme_top/handoff`` and
-``build/pme_part/handoff``.
+``build/pme_part/handoff``. The partition's folder holds the same ten files, named ``pme_part*``. Its stream is already placed
+four times inside ``pme_top.gds``, and its other views serve timing and extraction through the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +265,43 @@ Views
    * - File
      - Contents
    * - ``pme_top.gds``
-     - The stream, with the partitions' own streams and the kit's cells; the fake SRAMs are empty cells
+     - The routed layout streamed with the kit's cells and the partitions' own streams. The kit's fake SRAMs ship no layout
+       and stay empty cells.
    * - ``pme_top.lef``
-     - Abstract, with the pins and the routing obstructions
+     - Abstract: size 585.792 x 292.824 um, symmetry X and Y, 400 signal pins on M4 to M7, ``VDD`` and ``VSS`` on the M9
+       straps, and obstructions over the whole outline on M1 to M9
    * - ``pme_top_ss.lib``, ``pme_top_tt.lib``, ``pme_top_ff.lib``
-     - Timing models, each written in a session that loads only its corner
+     - Timing models of the final layout in ``func`` with the propagated tree (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V
+       0 C), each written in a session that loads only its corner, in ps and fF
    * - ``pme_top.v``
-     - Final netlist, with ``pme_part`` as a block; its netlist is ``build/pme_part/handoff/pme_part.v``
+     - Final netlist, with ``pme_part`` as a block whose netlist is ``pme_part.v`` in the partition's folder
    * - ``pme_top.spef``
-     - Parasitics of the routed top; the partition's are in ``pme_part.spef``
+     - Parasitics of the routed top, extracted with the kit's rules, without the partitions (``pme_part.spef``)
    * - ``pme_top_func.sdc``, ``pme_top_shift.sdc``, ``pme_top_bist.sdc``
-     - Constraints of each mode as written by the layout tool with the propagated tree; the source is
-       ``constraints/pme_top.sdc`` with ``SIGNOFF_MODE`` set to the mode
+     - Constraints of each mode as written from the final layout with the propagated tree, in ps. The source is
+       ``constraints/pme_top.sdc`` with ``SIGNOFF_MODE`` set to the mode.
 
-Timing and power figures rest on the kit's typical-only SRAM views with a 10% derate, so they are estimates.
+Estimates and open items
+------------------------
+
+Timing and power figures, and the static drop that rests on the power, use the kit's typical-only SRAM views with a 10%
+derate, so they are estimates. Two targets are open on the frozen design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification or plan
+     - Measured
+     - Run
+   * - A partition's share of the clock insertion, from its pin to a sink
+     - at most 260 ps (plan)
+     - 303.8 ps mean arrival at SS (estimate). The flat insertion from ``clk`` is within its 595 ps.
+     - signoff-part-03
+   * - Channels between partitions
+     - at most 12 um (specification)
+     - 12.024 um, west and east (``make check-floorplan``)
+     - top-03
+
+A build of both levels from a clean checkout was compared with the working build at commit bfc98c4 and gave the same GDS.
+The 25 ps of setup that the top's ECO stage keeps in hand since commit 70a19f0 was not rebuilt that way to the GDS.
