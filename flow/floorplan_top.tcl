@@ -29,9 +29,9 @@ lassign [master_size $::env(FP_BANK_MACRO)] bank_width bank_height
 set channel $::env(FP_PARTITION_CHANNEL)
 
 # A partition mirrored in y keeps its M4 pins on the top's tracks only if it starts half a track pitch off the grid,
-# because its height is a whole number of pitches.
+# because its height is a whole number of pitches. the offset is taken off the channel, which must not exceed its width.
 set pitch [expr {[[[ord::get_db_tech] findLayer $::env(PIN_LAYER_PARTITION)] getPitchY] / double($dbu)}]
-set north_y [expr {[snap_up [expr {$part_height + $channel - $pitch / 2}] $pitch] + $pitch / 2}]
+set north_y [expr {[snap_down [expr {$part_height + $channel - $pitch / 2}] $pitch] + $pitch / 2}]
 set height [expr {$north_y + $part_height}]
 set width [snap_up [expr {$height * $::env(FP_ASPECT)}] $::env(FP_X_STEP)]
 set centre_left $part_width
