@@ -6,7 +6,9 @@ import os
 import pathlib
 import re
 import shlex
+import subprocess
 import sys
+import textwrap
 import tomllib
 
 from own_checks import ROOT, extract, figures_of, finished, run
@@ -20,6 +22,17 @@ NAME = "check-power pme_top"
 def fail(text):
     print(f"FAIL {NAME}: {text}")
     sys.exit(1)
+
+
+def text_table(headers, rows, left=(0,)):
+    cells = [headers] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(headers))]
+    lines = []
+    for row in cells:
+        lines.append("  ".join(value.ljust(widths[column]) if column in left else value.rjust(widths[column])
+                               for column, value in enumerate(row)).rstrip())
+    lines.insert(1, "  ".join("-" * width for width in widths))
+    return lines
 
 
 def main():
@@ -168,6 +181,8 @@ def main():
             lambda level: run([*command, str(ROOT / "scripts" / "power_level.tcl")], out / f"power_{level}.log",
                               dict(os.environ, **sessions[level])), sessions)))
     cells = {}
+    groups = {}
+    kit_leakage = {}
     annotated = 0
     unannotated = 0
     for level, error in errors.items():
@@ -181,11 +196,22 @@ def main():
             for window in WINDOWS:
                 try:
                     cells[owner, window] = float(found[f"{owner}:{window} cells_w"]) * 1000.0
+                    groups[owner, window] = {group: float(found[f"{owner}:{window} {group}_w"]) * 1000.0
+                                             for group in ("clock", "sequential", "combinational")}
+                    prefix = f"{owner}:{window} block_leakage_w "
+                    for key, value in found.items():
+                        if key.startswith(prefix):
+                            name = key[len(prefix):]
+                            kit_leakage[name if owner == "top" else f"{owner}/{name}", window] = float(value) * 1000.0
                     if window == "full":
                         annotated += int(found[f"{owner}:{window} annotated_pins"])
                         unannotated += int(found[f"{owner}:{window} unannotated_pins"])
                 except (KeyError, ValueError) as error:
                     fail(f"power session of {level} gave no figure {error}, see {out / f'power_{level}.log'}")
+                mismatch = abs(sum(groups[owner, window].values()) - cells[owner, window])
+                if mismatch > 0.001 * cells[owner, window] + 1e-6:
+                    fail(f"the cell groups of {owner} in the {window} window do not add up to its cells' power, "
+                         f"see {out / f'power_{level}.log'}")
 
     # totals: full load counts every macro at its stated power in every cycle, the other windows by enable rate
     macro_full = sum(macro_mw[master] for master, _ in enables["full"].values())
@@ -201,22 +227,45 @@ def main():
     idle_pct = 100.0 * totals["idle"][0] / full_total
     quarter_pct = 100.0 * totals["quarter"][2] / full_total
 
-    # full-load power by instance, for the drop analysis
-    with (out / "full_load.tsv").open("w") as table:
-        table.write("level\tinstance\tpower_w\tkind\n")
-        for part in PARTITIONS:
-            part_macros = [master for name, (master, _) in enables["full"].items() if name.startswith(part + "/")]
-            table.write(f"pme_top\t{part}\t{(cells[part, 'full'] + sum(macro_mw[m] for m in part_macros)) / 1000.0:.6e}"
-                        f"\tpartition\n")
-        for name, (master, _) in sorted(enables["full"].items()):
-            if name.startswith("u_part0/"):
-                table.write(f"pme_part\t{name.split('/', 1)[1]}\t{macro_mw[master] / 1000.0:.6e}\tmacro\n")
-            elif "/" not in name:
-                table.write(f"pme_top\t{name}\t{macro_mw[master] / 1000.0:.6e}\tmacro\n")
-        busiest = max(PARTITIONS, key=lambda part: cells[part, "full"])
-        table.write(f"pme_part\t-\t{cells[busiest, 'full'] / 1000.0:.6e}\tcells {busiest}\n")
-        table.write(f"pme_top\t-\t{cells['top', 'full'] / 1000.0:.6e}\tcells top\n")
-    (out / "busiest_partition").write_text(busiest + "\n")
+    # macros by owner: enabled at the specification's power, and the kit views' leakage in the cycles without an enable
+    def rate(window, count):
+        return 1.0 if window == "full" else count / cycles[window]
+
+    enabled_mw = {}
+    idle_mw = {}
+    instance_mw = {}
+    for window in WINDOWS:
+        for owner in PARTITIONS + ["top"]:
+            enabled_mw[owner, window] = 0.0
+            idle_mw[owner, window] = 0.0
+        for name, (master, count) in enables[window].items():
+            owner = name.split("/", 1)[0] if "/" in name else "top"
+            if (name, window) not in kit_leakage:
+                fail(f"the power session gave no kit-view power for macro {name} in the {window} window")
+            enabled = macro_mw[master] * rate(window, count)
+            idle = kit_leakage[name, window] * (1.0 - rate(window, count))
+            enabled_mw[owner, window] += enabled
+            idle_mw[owner, window] += idle
+            instance_mw[name, window] = enabled + idle
+        if abs(sum(enabled_mw[owner, window] for owner in PARTITIONS + ["top"]) - totals[window][1]) > 1e-6:
+            fail(f"macro power of the {window} window does not add up by level")
+
+    # power by instance in each window, for the drop analysis; the partition level takes its busiest copy
+    busiest_of = {}
+    for window in WINDOWS:
+        busiest_of[window] = max(PARTITIONS, key=lambda part: cells[part, window])
+        with (out / f"{window}_load.tsv").open("w") as table:
+            table.write("level\tinstance\tpower_w\tkind\n")
+            for part in PARTITIONS:
+                power = cells[part, window] + enabled_mw[part, window] + idle_mw[part, window]
+                table.write(f"pme_top\t{part}\t{power / 1000.0:.6e}\tpartition\n")
+            for name in sorted(enables[window]):
+                if name.startswith(busiest_of[window] + "/"):
+                    table.write(f"pme_part\t{name.split('/', 1)[1]}\t{instance_mw[name, window] / 1000.0:.6e}\tmacro\n")
+                elif "/" not in name:
+                    table.write(f"pme_top\t{name}\t{instance_mw[name, window] / 1000.0:.6e}\tmacro\n")
+            table.write(f"pme_part\t-\t{cells[busiest_of[window], window] / 1000.0:.6e}\tcells {busiest_of[window]}\n")
+            table.write(f"pme_top\t-\t{cells['top', window] / 1000.0:.6e}\tcells top\n")
 
     print(f"{'window':<8} {'ns':>17} {'cycles':>7} {'cells mW':>9} {'macros used mW':>15} {'macros counted mW':>18} "
           f"{'total mW':>9}   (SS, estimate)")
@@ -239,6 +288,67 @@ def main():
                f"{args.idle_limit_pct:g}%; {100.0 * totals['idle'][0] / totals['full'][0]:.1f}% of the full-load cells), "
                f"quarter rate {totals['quarter'][2]:.1f} mW = {quarter_pct:.1f}% (limit "
                f"{args.quarter_limit_pct:g}%); {share:.1f}% of pins annotated")
+    verdict = f"FAIL {NAME}: {'; '.join(misses)}; {summary}" if misses else f"PASS {NAME}: {summary}"
+
+    # the report
+    try:
+        revision = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True,
+                                  check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(f"no revision of the scripts: {error}")
+    report = ["pme_top power at SS by workload", ""]
+    report += textwrap.wrap(
+        f"Made by make check-power (scripts at {revision}) from {databases['pme_part']} and {databases['pme_top']}, "
+        f"with their netlists and parasitics extracted from them. Standard cells take the timer's power at SS with "
+        f"the activity of the bench's workload run traced over each window ({annotated:,} of "
+        f"{annotated + unannotated:,} pins, {share:.1f}%, annotated from the RTL trace, the rest propagated). The "
+        f"clock tree holds the tree's buffers and the clock gates, and the registers include their clock pins. Every "
+        f"macro figure is an estimate, because the kit has typical-only SRAM views, and so is every total that holds "
+        f"one. Macros enabled take the specification's power for a macro enabled every cycle, times the macro's "
+        f"enable rate in the window, and at full load every macro counts as enabled in every cycle. Macros idle take "
+        f"the kit views' leakage in the cycles without an enable. They stand outside the judged totals, because the "
+        f"specification gives macro power per enabled cycle only.", width=110)
+    report += ["", "Windows", ""]
+    report += text_table(["window", "start ns", "end ns", "cycles", "macro enables per cycle", "counted"], [
+        (window, f"{windows[window][0]:.1f}", f"{windows[window][1]:.1f}", cycles[window],
+         f"{sum(count for _, count in enables[window].values()) / cycles[window]:.2f} of {len(enables[window])}",
+         len(enables[window]) if window == "full" else "as traced") for window in WINDOWS])
+    headers = ["level", "clock tree", "registers", "combinational", "cells", "macros enabled", "total", "macros idle"]
+    levels = [(f"pme_part {part}", [part]) for part in PARTITIONS]
+    levels += [("pme_part, four copies", PARTITIONS), ("pme_top own logic", ["top"]),
+               ("pme_top with partitions", PARTITIONS + ["top"])]
+    for window in WINDOWS:
+        report += ["", f"Power by level and group, {window} window (mW)", ""]
+        rows = []
+        for label, owners in levels:
+            figures = [sum(groups[owner, window][group] for owner in owners)
+                       for group in ("clock", "sequential", "combinational")]
+            cell_mw = sum(cells[owner, window] for owner in owners)
+            enabled = sum(enabled_mw[owner, window] for owner in owners)
+            idle = sum(idle_mw[owner, window] for owner in owners)
+            rows.append([label, *(f"{value:.2f}" for value in figures), f"{cell_mw:.2f}", f"{enabled:.2f}",
+                         f"{cell_mw + enabled:.2f}", f"{idle:.2f}"])
+        report += text_table(headers, rows)
+    report += ["", "Totals against full load (mW)", ""]
+    rows = []
+    for window in WINDOWS:
+        cell_mw, counted, total = totals[window]
+        idle = sum(idle_mw[owner, window] for owner in PARTITIONS + ["top"])
+        rows.append([window, f"{cell_mw:.2f}", f"{counted:.2f}", f"{total:.2f}", f"{100.0 * total / full_total:.1f}%",
+                     f"{idle:.2f}", f"{total + idle:.2f}", f"{100.0 * (total + idle) / full_total:.1f}%"])
+    report += text_table(["window", "cells", "macros enabled", "total", "of full", "macros idle", "with idle",
+                          "of full"], rows)
+    report += ["", "Judgement", ""]
+    report += text_table(["window", "figure", "mW", "of full load", "limit", "result"], left=(0, 1), rows=[
+        ["idle", "standard cells", f"{totals['idle'][0]:.2f}", f"{idle_pct:.1f}%", f"{args.idle_limit_pct:g}%",
+         "FAIL" if idle_pct > args.idle_limit_pct else "PASS"],
+        ["quarter", "cells and macros enabled", f"{totals['quarter'][2]:.2f}", f"{quarter_pct:.1f}%",
+         f"{args.quarter_limit_pct:g}%", "FAIL" if quarter_pct > args.quarter_limit_pct else "PASS"]])
+    report += ["", verdict]
+    report_file = out / "report.txt"
+    report_file.write_text("\n".join(report) + "\n")
+    print(f"  report: {report_file}")
+
     if misses:
         fail(f"{'; '.join(misses)}; {summary}")
     print(f"PASS {NAME}: {summary}")

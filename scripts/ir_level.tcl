@@ -20,37 +20,31 @@ foreach {layer resistance} $::env(LAYER_RESISTANCE) {
     set_layer_rc -layer $layer -resistance $resistance
 }
 
-# cells at the full-load window's activity, macros and partitions at their full-load power
-source $::env(IR_ACTIVITY)
-set fixed 0
-set fixed_w 0.0
-set file [open $::env(IR_POWERS)]
-while {[gets $file line] >= 0} {
-    lassign [split $line "\t"] instance power
-    if {[get_cells -quiet [string map {[ \\[ ] \\]} $instance]] eq ""} {
-        error "no instance $instance"
+# die and blocks, for the location of the worst points
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set file [open $::env(IR_OUT)/blocks.tsv w]
+set die [$block getDieArea]
+puts $file [format "die\t-\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
-    set_pdnsim_inst_power -inst $instance -power $power
-    incr fixed
-    set fixed_w [expr {$fixed_w + $power}]
+    set box [$inst getBBox]
+    puts $file [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 close $file
-figure fixed_instances $fixed
-figure fixed_w $fixed_w
-with_output_to_variable groups {report_power -format json -digits 6}
-if {![regexp {"Total":\s*\{[^\}]*"total":\s*([-+0-9.eE]+)} $groups -> total]} {
-    error "no total power"
-}
-figure timer_total_w $total
 
+# feed points of each rail
 foreach net $::env(IR_NETS) {
     set volts [expr {$net eq "VSS" ? 0.0 : $::env(IR_SUPPLY)}]
     set_pdnsim_net_voltage -net $net -voltage $volts
     set sources $::env(IR_OUT)/$net.sources.txt
     if {$::env(IR_FEED) eq "pins"} {
         # the level's own pins of the net, fed over their whole length
-        set block [ord::get_db_block]
-        set dbu [$block getDbUnitsPerMicron]
         set step $::env(IR_PIN_STEP)
         set file [open $sources w]
         set points 0
@@ -80,15 +74,48 @@ foreach net $::env(IR_NETS) {
     } else {
         file copy -force $::env(IR_SOURCES_$net) $sources
     }
-    with_output_to_variable report {analyze_power_grid -net $net -vsrc $sources \
-        -voltage_file $::env(IR_OUT)/$net.voltage.csv -error_file $::env(IR_OUT)/$net.errors.txt}
-    puts $report
-    if {![regexp -nocase {worst[a-z ]*ir drop\s*:\s*([-+0-9.eE]+)\s*(m?V)} $report -> drop unit]} {
-        error "no worst drop for $net"
+}
+
+# each window: cells at its activity, macros and partitions at their power in it
+foreach {window activity powers} $::env(IR_RUNS) {
+    source $activity
+    set fixed 0
+    set fixed_w 0.0
+    set file [open $powers]
+    while {[gets $file line] >= 0} {
+        lassign [split $line "\t"] instance power
+        if {[get_cells -quiet [string map {[ \\[ ] \\]} $instance]] eq ""} {
+            error "no instance $instance"
+        }
+        set_pdnsim_inst_power -inst $instance -power $power
+        incr fixed
+        set fixed_w [expr {$fixed_w + $power}]
     }
-    if {$unit eq "mV"} {
-        set drop [expr {$drop / 1000.0}]
+    close $file
+    figure "$window fixed_instances" $fixed
+    figure "$window fixed_w" $fixed_w
+    with_output_to_variable groups {report_power -format json -digits 6}
+    if {![regexp {"Total":\s*\{[^\}]*"total":\s*([-+0-9.eE]+)} $groups -> total]} {
+        error "no total power in the $window window"
     }
-    figure "$net drop_v" $drop
+    figure "$window timer_total_w" $total
+
+    file mkdir $::env(IR_OUT)/$window
+    foreach net $::env(IR_NETS) {
+        with_output_to_variable report {analyze_power_grid -net $net -vsrc $::env(IR_OUT)/$net.sources.txt \
+            -voltage_file $::env(IR_OUT)/$window/$net.voltage.csv -error_file $::env(IR_OUT)/$window/$net.errors.txt}
+        puts $report
+        if {![regexp -nocase {worst[a-z ]*ir drop\s*:\s*([-+0-9.eE]+)\s*(m?V)} $report -> drop unit]} {
+            error "no worst drop for $net in the $window window"
+        }
+        if {$unit eq "mV"} {
+            set drop [expr {$drop / 1000.0}]
+        }
+        if {![regexp -nocase {total power\s*:\s*([-+0-9.eE]+)\s*W} $report -> analyzed]} {
+            error "no total power for $net in the $window window"
+        }
+        figure "$window $net drop_v" $drop
+        figure "$window $net analyzed_w" $analyzed
+    }
 }
 puts "FIGURE done"

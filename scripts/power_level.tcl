@@ -46,6 +46,12 @@ foreach {window file} $::env(POWER_ACTIVITY) {
     if {![regexp {"Total":\s*\{[^\}]*"total":\s*([-+0-9.eE]+)} $groups -> total]} {
         error "no total power for $window"
     }
+    foreach group {Sequential Combinational Clock} {
+        if {![regexp [format {"%s":\s*\{[^\}]*"total":\s*([-+0-9.eE]+)} $group] $groups -> value]} {
+            error "no $group power for $window"
+        }
+        figure "$window [string tolower $group]_w" $value
+    }
     set excluded 0.0
     if {[llength $blocks] > 0} {
         with_output_to_variable lines {report_power -instances $blocks -digits 6}
@@ -54,6 +60,7 @@ foreach {window file} $::env(POWER_ACTIVITY) {
             if {[regexp {^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+(\S+)\s*$} $line -> \
                     internal switching leakage sum name]} {
                 set excluded [expr {$excluded + $sum}]
+                figure "$window block_leakage_w [string map {\\ {}} $name]" $leakage
             }
         }
     }
