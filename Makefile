@@ -294,6 +294,17 @@ check-scan:
 
 check-idle-enables:
 	@CHECK_OUT=$(CHECK_OUT)/idle scripts/check_idle_enables.sh $(CHECK_RTL)
+
+# the test access port and the memory BIST through the final netlists, the partition's in each of its instances
+.PHONY: check-test-netlist
+CHECK_TEST_NETLIST_PART ?= $(BUILD)/pme_part/final.v
+CHECK_TEST_NETLIST_TOP ?= $(BUILD)/pme_top/final.v
+CHECK_TEST_SPEC ?= doc/interface.rst
+
+check-test-netlist:
+	@scripts/check_test_netlist.py --part-netlist $(CHECK_TEST_NETLIST_PART) --top-netlist $(CHECK_TEST_NETLIST_TOP) \
+		--spec $(CHECK_TEST_SPEC) --cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v \
+		--out $(CHECK_OUT)/test_netlist
 endif
 
 # own timing and power checks
