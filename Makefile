@@ -32,17 +32,20 @@ power-sources: floorplan-top
 	scripts/power_sources.py
 
 # both levels to GDS and their hand-off views, each level's whole sign-off run, then the project's own target checks on
-# the final netlists and layouts. every step runs, and the target fails if any of them failed
+# the final netlists and layouts. every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release
+# applies the release bars
 FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.def \
 	CHECK_GATING_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v \
 	CHECK_SCAN_NETLIST_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v)
 lower = $(subst PART,part,$(subst TOP,top,$(1)))
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@status=0; \
 	scripts/power_sources.py --check || status=1; \
-	signoff run signoff/pme_part.toml || status=1; \
-	signoff run signoff/pme_top.toml || status=1; \
+	signoff run signoff/pme_part.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pme_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-test-netlist || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-power || status=1; \
 	$(MAKE) --no-print-directory check-ir || status=1; \
@@ -173,12 +176,12 @@ $(B)/route.odb: $(B)/sums/route
 
 # repair on the extracted wires of the routed layout, with the changed nets routed again
 $(B)/sums/eco: $(B)/route.odb FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) flow/eco.tcl,ECO_% ROUTE_CLOCK_LAYERS RCX_RULES %_ROUTING_LAYER $(STAGE_VARS))
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/eco.tcl flow/extract.tcl,ECO_% EXTRACT ROUTE_CLOCK_LAYERS RCX_RULES %_ROUTING_LAYER $(STAGE_VARS))
 $(B)/eco.odb: $(B)/sums/eco
 	$(call run,eco,$(POST_CTS) $(PNR) flow/eco.tcl)
 
 $(B)/sums/final: $(B)/eco.odb FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) flow/final.tcl,FILL_% RCX_RULES $(STAGE_VARS))
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/final.tcl flow/extract.tcl,FILL_% EXTRACT RCX_RULES $(STAGE_VARS))
 $(B)/final.odb: $(B)/sums/final
 	$(call run,final,$(POST_CTS) $(PNR) flow/final.tcl)
 
@@ -192,7 +195,7 @@ $(B)/final.gds: $(B)/sums/gds
 # views of the level for the one above: a LEF and one timing model a corner, each written in a session of its own
 abstract: $(B)/abstract/$(DESIGN).lef
 $(B)/sums/abstract: $(B)/$(ABSTRACT_SOURCE).odb FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) flow/abstract.tcl,ABSTRACT_% RCX_RULES $(STAGE_VARS))
+	$(call checksum,$^ $(B)/$(ABSTRACT_SOURCE).spef $(STAGE_SCRIPTS) flow/abstract.tcl,ABSTRACT_% RCX_RULES $(STAGE_VARS))
 $(B)/abstract/$(DESIGN).lef: $(B)/sums/abstract
 	$(call run,abstract_ss,CORNER=SS $(PNR) flow/abstract.tcl)
 	$(call run,abstract_tt,CORNER=TT LIBS="$(LIBS_TT)" $(PNR) flow/abstract.tcl)
@@ -201,7 +204,7 @@ $(B)/abstract/$(DESIGN).lef: $(B)/sums/abstract
 # hand-off views: the stream, the abstract, one timing model a corner, the netlist, the parasitics and one SDC a mode
 handoff: $(B)/handoff/$(DESIGN).gds
 $(B)/sums/handoff: $(B)/final.odb $(B)/final.gds $(B)/abstract/$(DESIGN).lef FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) flow/handoff.tcl,RCX_RULES $(STAGE_VARS))
+	$(call checksum,$^ $(B)/final.spef $(STAGE_SCRIPTS) flow/handoff.tcl,RCX_RULES $(STAGE_VARS))
 $(B)/handoff/$(DESIGN)_%.sdc: $(B)/sums/handoff
 	$(call run,handoff_$*,SIGNOFF_MODE=$* $(PNR) flow/handoff.tcl)
 $(B)/handoff/$(DESIGN).gds: $(addprefix $(B)/handoff/$(DESIGN)_,func.sdc shift.sdc bist.sdc)
@@ -319,7 +322,7 @@ CHECK_MACROS := fakeram_256x128 fakeram7_64x21 fakeregfile_128x64 fakeram7_256x2
 CHECK_PART_VIEWS ?= $(BUILD)/pme_part/abstract
 CHECK_TIMING_LIMITS ?=
 check_flat_timing = scripts/check_flat_timing.py --corner $(1) --pnr "$(CHECK_PNR)" --libs $(LIBS_$(1)) \
-	--extract-libs $(LIBS_SS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --macros $(CHECK_MACROS) \
+	--tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --macros $(CHECK_MACROS) \
 	--kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) --build $(BUILD) \
 	--part-lib $(CHECK_PART_VIEWS)/pme_part_$(2).lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
 	--out $(CHECK_OUT)/flat/$(1) $(CHECK_TIMING_LIMITS)

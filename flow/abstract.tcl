@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 set ::sdc_port_drivers 0
 set ::clock_tree_built 1
 load_design $results/$::env(ABSTRACT_SOURCE).odb
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_spef $results/$::env(ABSTRACT_SOURCE).spef
 
 # one corner in this session, so the model takes only its own delays
 file mkdir $results/abstract

@@ -22,5 +22,5 @@ puts $file "router violations $violations"
 puts $file "antenna violations [check_antennas]"
 close $file
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_routed_parasitics final
 report_stage final

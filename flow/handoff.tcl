@@ -10,6 +10,5 @@ write_sdc -no_timestamp $out/${design}_$::env(SIGNOFF_MODE).sdc
 # netlist and parasitics once, with the functional mode
 if {$::env(SIGNOFF_MODE) eq "func"} {
     write_verilog $out/$design.v
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/$design.spef
+    file copy -force $results/final.spef $out/$design.spef
 }

@@ -93,6 +93,24 @@ proc check_macros {} {
     }
 }
 
+# parasitics of the routed layout, extracted from its DEF in a session of its own (flow/extract.tcl) and read for each
+# corner. the file stays as $results/NAME.spef
+proc read_routed_parasitics {name} {
+    global results
+    set ::env(EXTRACT_DEF) $results/$name.extract.def
+    set ::env(EXTRACT_SPEF) $results/$name.spef
+    write_def $::env(EXTRACT_DEF)
+    exec {*}$::env(EXTRACT) $::env(FLOW_DIR)/extract.tcl >& $results/logs/$name.extract.log
+    file delete $::env(EXTRACT_DEF)
+    if {[info exists ::env(TIMING_CORNERS)] && $::env(TIMING_CORNERS) ne ""} {
+        foreach corner [string tolower $::env(TIMING_CORNERS)] {
+            read_spef -corner $corner $::env(EXTRACT_SPEF)
+        }
+    } else {
+        read_spef $::env(EXTRACT_SPEF)
+    }
+}
+
 proc save_stage {name} {
     global results
     write_db $results/$name.odb

@@ -18,8 +18,6 @@ def main():
     parser.add_argument("--corner", required=True, choices=["SS", "FF"])
     parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the layout tool")
     parser.add_argument("--libs", required=True, nargs="+", type=pathlib.Path, help="the corner's cell libraries")
-    parser.add_argument("--extract-libs", required=True, nargs="+", type=pathlib.Path,
-                        help="cell libraries for the extraction sessions")
     parser.add_argument("--tech-lef", required=True, type=pathlib.Path)
     parser.add_argument("--cell-lefs", required=True, nargs="+", type=pathlib.Path)
     parser.add_argument("--macros", required=True, nargs="+", help="kit macros of both levels")
@@ -66,18 +64,10 @@ def main():
     def session(script, log, settings):
         return run([*command, str(ROOT / script)], log, dict(os.environ, **common, **settings))
 
-    # parasitics of each level, extracted afresh from its final database with the kit's rules; the kit has one set,
-    # which serves both corners
-    extraction = {}
-    for level in levels:
-        extraction[level] = {
-            **common,
-            "LIBS": " ".join(map(str, args.extract_libs)),
-            "MACRO_LEFS": common["KIT_MACRO_LEFS"] + (f" {args.part_lef}" if level == "pme_top" else ""),
-            "MACRO_LIBS": common["KIT_MACRO_LIBS"],
-        }
+    # parasitics of each level, from the flow's extraction of its final layout; the kit has one set of rules, which
+    # serves both corners
     try:
-        spefs = extract(command, args.out.parent, {level: files["db"] for level, files in levels.items()}, extraction)
+        spefs = extract({level: files["db"] for level, files in levels.items()})
     except RuntimeError as error:
         fail(str(error))
 

@@ -134,11 +134,8 @@ def main():
         "IR_SUPPLY": str(args.supply),
         "IR_PIN_STEP": str(args.pin_step),
     }
-    extraction = {level: dict(common, MACRO_LIBS=common["KIT_MACRO_LIBS"],
-                              MACRO_LEFS=common["KIT_MACRO_LEFS"] + (f" {args.part_lef}" if level == "pme_top" else ""))
-                  for level in databases}
     try:
-        spefs = extract(command, args.spef_dir, databases, extraction)
+        spefs = extract(databases)
     except RuntimeError as error:
         fail(str(error))
 

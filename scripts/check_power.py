@@ -156,12 +156,8 @@ def main():
         "POWER_BLOCKS": " ".join(macros + ["pme_part"]),
     }
     command = shlex.split(args.pnr)
-    extraction = {}
-    for level in ["pme_part", "pme_top"]:
-        extraction[level] = dict(common, MACRO_LIBS=common["KIT_MACRO_LIBS"],
-                                 MACRO_LEFS=common["KIT_MACRO_LEFS"] + (f" {args.part_lef}" if level == "pme_top" else ""))
     try:
-        spefs = extract(command, args.spef_dir, databases, extraction)
+        spefs = extract(databases)
     except RuntimeError as error:
         fail(str(error))
 

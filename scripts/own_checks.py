@@ -29,21 +29,13 @@ def finished(log):
     return "FIGURE done" in pathlib.Path(log).read_text().splitlines()
 
 
-def extract(command, folder, databases, settings):
-    # each level's parasitics from its final database, kept while newer than the database
-    folder.mkdir(parents=True, exist_ok=True)
+def extract(databases):
+    # each level's parasitics: the SPEF that the flow's extraction step wrote beside the final database, from the same
+    # extractor and rules as sign-off's
     spefs = {}
     for level, database in databases.items():
-        spef = folder / f"{level}.spef"
+        spef = database.with_suffix(".spef")
+        if not spef.is_file() or spef.stat().st_mtime < database.stat().st_mtime:
+            raise RuntimeError(f"extraction of {level}: no {spef} newer than {database}")
         spefs[level] = spef
-        if spef.is_file() and spef.stat().st_mtime > database.stat().st_mtime:
-            continue
-        # written under another name first, so that a broken run leaves no SPEF that looks current
-        partial = folder / f"{level}.spef.partial"
-        environment = dict(os.environ, **settings[level], EXTRACT_DB=str(database), EXTRACT_SPEF=str(partial))
-        error = run([*command, str(ROOT / "scripts" / "extract_level.tcl")], folder / f"extract_{level}.log",
-                    environment)
-        if error or not partial.is_file():
-            raise RuntimeError(f"extraction of {level}: {error or 'no SPEF'}")
-        partial.rename(spef)
     return spefs
