@@ -57,5 +57,15 @@ set budget [expr {round(0.6 * $core_period)}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# minimum input delays
+# the top launches the node responses from its bank macros, the stream bytes from its stream registers and the table
+# writes from its register bridge, all behind long wires, so none of them changes at the partition's clock edge. with
+# minimum delays of 0 each partition padded about 1,900 input bits with hold buffers. a trial with 75, 45 and 90 ps
+# kept hold at the top's side of the pins at about 89 ps on the node responses and 10 ps on the stream bytes
+# (runs/cells-01.rst); these budgets stay 15 ps or more below that trial, and flat timing checks the crossing.
+set_input_delay {*}$outside -min 60 [get_ports -filter "direction == input" node_rsp_*]
+set_input_delay {*}$outside -min 30 [get_ports -filter "direction == input" in_*]
+set_input_delay {*}$outside -min 50 [get_ports -filter "direction == input" cfg_*]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -7,6 +7,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
+# clock gate sizes
+# a gate drives the whole tree below it, and the single-drive cell that synthesis maps costs a buffer level and about
+# 40 ps at SS. gates on the clock itself take CTS_FIRST_GATE_CELL, gates behind another gate CTS_GATE_CELL.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set behind [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+    $inst swapMaster [[ord::get_db] findMaster [expr {$behind ? $::env(CTS_GATE_CELL) : $::env(CTS_FIRST_GATE_CELL)}]]
+}
+detailed_placement
+
 # macro clock pins
 # the tree builder would give the macros a tree of their own, balanced apart from the registers that they talk to.
 # their clock pins leave the net for the build, and each macro then gets a buffer of its own beside its pins, driven
@@ -107,18 +118,114 @@ dict for {name pins} $macro_pins {
         $pin connect $source
         lappend loads [get_pins "[get_full_name [get_cells $name]]/[[$pin getMTerm] getName]"]
     }
-    # the buffer stands beside the macro's pins, or beside a clock gate that feeds it, since the gate's weak output
-    # can't drive the wire to the macro
+    # the buffer stands beside the macro's pins. a feeder further away than CTS_MACRO_REACH gets a repeater halfway,
+    # since the wire's slew at the macro pin otherwise reached 140 ps at the top
     set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
     set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
     set location [list [expr {$edge / double($dbu) + $side * ($halo + 1.0)}] [expr {$y / double($dbu)}]]
+    set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins $loads -location $location \
+        -buffer_name clkbuf_macro -net_name clknet_macro]
     set feeder [$source getFirstOutput]
-    if {$feeder ne "NULL" && [string match ICG* [[[$feeder getInst] getMaster] getName]]} {
-        lassign [pin_centre $feeder] fx fy
-        set location [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]
+    if {$feeder eq "NULL"} continue
+    lassign [pin_centre $feeder] fx fy
+    set fx [expr {$fx / double($dbu)}]
+    set fy [expr {$fy / double($dbu)}]
+    lassign $location bx by
+    if {abs($fx - $bx) + abs($fy - $by) > $::env(CTS_MACRO_REACH)} {
+        insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins "[get_full_name $buffer]/A"] \
+            -location [list [expr {($fx + $bx) / 2}] [expr {($fy + $by) / 2}]] -buffer_name clkbuf_macro -net_name clknet_macro
     }
-    insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins $loads -location $location \
-        -buffer_name clkbuf_macro -net_name clknet_macro
+}
+
+# gate groups
+# the tree builder hangs the first-level gates at different depths, so a gate near the root and its registers can be
+# clocked 100 ps before a macro behind a deep gate. each first-level gate, and each set of ungated registers on one
+# driver, is a group. a group whose sinks all arrive early takes delay cells on its clock input, as many as fit below
+# the latest sink, until its earliest sink is within CTS_GROUP_SPREAD of the latest.
+proc sinks_below {net} {
+    set found {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal] && [[$pin getMTerm] getSigType] ne "CLOCK"} continue
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[sinks_below [$output getNet]]
+                }
+            }
+        } elseif {[regexp {^(SDFH|DFF)} $master] || [[$inst getMaster] isBlock]} {
+            lappend found [sta_pin $pin]
+        }
+    }
+    return $found
+}
+proc sta_pin {pin} {
+    string cat [get_full_name [get_cells [[$pin getInst] getName]]] / [[$pin getMTerm] getName]
+}
+# whether a clock pin is reached through another gate, past the tree's buffers
+proc gated {pin} {
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+estimate_parasitics -placement
+set groups [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        set clock [$inst findITerm CLK]
+        if {[gated $clock] || [clock_root $clock] ne $::env(CTS_GROUP_CLOCK)} continue
+        set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+        if {[llength $sinks]} {
+            dict set groups [$inst getName] [list [list [sta_pin $clock]] $sinks]
+        }
+    } elseif {[regexp {^(SDFH|DFF)} $master]} {
+        set clock [$inst findITerm CLK]
+        if {[gated $clock] || [clock_root $clock] ne $::env(CTS_GROUP_CLOCK)} continue
+        if {[[$clock getNet] getFirstOutput] eq "NULL"} continue
+        set driver [[[$clock getNet] getFirstOutput] getInst]
+        set loads [expr {[dict exists $groups [$driver getName]] ? [lindex [dict get $groups [$driver getName]] 0] : {}}]
+        lappend loads [sta_pin $clock]
+        dict set groups [$driver getName] [list $loads $loads]
+    }
+}
+proc arrival {name} {
+    get_property [get_pins $name] arrival_max_rise
+}
+set latest 0.0
+dict for {name group} $groups {
+    foreach sink [lindex $group 1] {
+        set latest [expr {max($latest, [arrival $sink])}]
+    }
+}
+set step $::env(CTS_GROUP_STEP)
+dict for {name group} $groups {
+    lassign $group loads sinks
+    set arrivals [lsort -real [lmap sink $sinks { arrival $sink }]]
+    set room [expr {$latest - [lindex $arrivals end]}]
+    set short [expr {$latest - $::env(CTS_GROUP_SPREAD) - [lindex $arrivals 0]}]
+    set cells [expr {int(floor(min($room, $short + $step / 2.0) / $step))}]
+    if {$cells <= 0} continue
+    puts [format "clock group %s: %d sinks at %.1f to %.1f, %d delay cells" $name [llength $sinks] [lindex $arrivals 0] \
+        [lindex $arrivals end] $cells]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+        insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins [get_pins $loads] -buffer_name clkbuf_group \
+            -net_name clknet_group
+    }
 }
 
 # clock trunk
@@ -188,7 +295,7 @@ if {[llength $partition_pins]} {
     }
     set root_name "[get_full_name [get_cells [[$root_pin getInst] getName]]]/[[$root_pin getMTerm] getName]"
 
-    # the partitions' own tree delay, midway between its early and late tables at the slow corner and the smallest slew
+    # the partitions' own tree delays, from the early and late tables at the slow corner and the smallest slew
     set file [open $::env(CTS_PARTITION_LIB)]
     set text [read $file]
     close $file
@@ -197,37 +304,40 @@ if {[llength $partition_pins]} {
         regexp "timing_type : ${kind}_clock_tree_path;.*?values\\(\"(\[0-9.\]+)," $text -> value
         lappend inside $value
     }
-    set inside [expr {([lindex $inside 0] + [lindex $inside 1]) / 2.0}]
 
-    # delay cells on the centre branch, or on every partition branch, until the late arrivals of the two sides meet
-    # within a stage
-    set registers [lmap pin [get_pins -hierarchical */CLK] {
-        if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    # delay cells on the centre branch, or on every partition branch, until the middle of the top's sinks (registers
+    # and macro clock pins) meets the middle of the partitions' within a stage. the whole tree's skew is then the
+    # larger of the two spreads
+    set sinks [lmap pin [get_pins -hierarchical */CLK] {
+        if {![regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
         if {[clock_root [sta::sta_to_db_pin $pin]] ne $::env(CTS_TRUNK_PORT)} continue
         set pin
     }]
+    dict for {name pins} $macro_pins {
+        foreach entry $pins {
+            lappend sinks [get_pins "[get_full_name [get_cells $name]]/[[[lindex $entry 0] getMTerm] getName]"]
+        }
+    }
+    set partition_names [lmap pin $partition_pins {
+        string cat [get_full_name [get_cells [[$pin getInst] getName]]] / [[$pin getMTerm] getName]
+    }]
     for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
         estimate_parasitics -placement
-        set top_arrival 0.0
-        foreach pin $registers {
-            set top_arrival [expr {$top_arrival + [get_property $pin arrival_max_rise]}]
-        }
-        set top_arrival [expr {$top_arrival / [llength $registers]}]
-        set partition_arrival 0.0
-        foreach pin $partition_pins {
-            set name "[get_full_name [get_cells [[$pin getInst] getName]]]/[[$pin getMTerm] getName]"
-            set partition_arrival [expr {$partition_arrival + [get_property [get_pins $name] arrival_max_rise] + $inside}]
-        }
-        set partition_arrival [expr {$partition_arrival / [llength $partition_pins]}]
-        puts [format "trunk balance %d: top registers %.1f, partition registers %.1f" $round $top_arrival $partition_arrival]
-        set gap [expr {$partition_arrival - $top_arrival}]
+        set arrivals [lsort -real [lmap pin $sinks { get_property $pin arrival_max_rise }]]
+        set top_first [lindex $arrivals 0]
+        set top_last [lindex $arrivals end]
+        set arrivals [lsort -real [lmap name $partition_names { get_property [get_pins $name] arrival_max_rise }]]
+        set partition_first [expr {[lindex $arrivals 0] + [lindex $inside 0]}]
+        set partition_last [expr {[lindex $arrivals end] + [lindex $inside 1]}]
+        puts [format "trunk balance %d: top sinks %.1f to %.1f, partition registers %.1f to %.1f" $round $top_first \
+            $top_last $partition_first $partition_last]
+        set gap [expr {($partition_first + $partition_last - $top_first - $top_last) / 2.0}]
         if {abs($gap) < $::env(CTS_BALANCE_STEP) / 2.0} break
         if {$gap > 0} {
             insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins $root_name] -buffer_name clkbuf_delay \
                 -net_name clknet_delay
         } else {
-            foreach pin $partition_pins {
-                set name "[get_full_name [get_cells [[$pin getInst] getName]]]/[[$pin getMTerm] getName]"
+            foreach name $partition_names {
                 insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins $name] -buffer_name clkbuf_delay \
                     -net_name clknet_delay
             }

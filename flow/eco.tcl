@@ -57,13 +57,73 @@ proc eco_round {round} {
 # a rerouted net can come out slower than the repair's estimate of it, so a round follows while the extracted layout
 # misses its setup or hold margin
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    read_routed_parasitics eco_round
     report_stage eco_round$round
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts "eco: round $round starts at setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
     if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} break
     eco_round $round
+}
+
+# threshold recovery
+# the SLVT cells with the most setup slack go back to the LVT cell of the same size, which has the same footprint and
+# pins, so no wire changes, until SLVT is ECO_VT_SHARE percent of the cells; none with under ECO_VT_SLACK ps goes.
+# cells on a path that then misses the setup margin go back to SLVT.
+if {$::env(ECO_VT_SHARE) ne ""} {
+    set cells 0
+    set slvt {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} continue
+        incr cells
+        if {![string match *_ASAP7_75t_SL $master]} continue
+        if {[$inst isDoNotTouch] || [string match clkbuf* [$inst getName]]} continue
+        set lvt [[ord::get_db] findMaster "[string range $master 0 end-2]L"]
+        if {$lvt eq "NULL"} continue
+        set worst 1.0
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+            set slack [get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/[[$pin getMTerm] getName]"] slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst * 1e12 >= $::env(ECO_VT_SLACK)} {
+            lappend slvt [list $worst $inst $master $lvt]
+        }
+    }
+    set share 0
+    foreach inst [$block getInsts] {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+            incr share
+        }
+    }
+    set excess [expr {$share - int($::env(ECO_VT_SHARE) / 100.0 * $cells)}]
+    set swapped [dict create]
+    foreach entry [lsort -real -decreasing -index 0 $slvt] {
+        if {[dict size $swapped] >= $excess} break
+        lassign $entry worst inst master lvt
+        dict set swapped $inst $master
+        $inst swapMaster $lvt
+    }
+    set kept [dict size $swapped]
+    for {set pass 0} {$pass < 50} {incr pass} {
+        if {[sta::worst_slack_cmd max] * 1e12 >= $::env(ECO_SETUP_MARGIN)} break
+        set back 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]] {
+            foreach point [get_property $path points] {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+                if {![dict exists $swapped $inst]} continue
+                $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $inst]]
+                dict unset swapped $inst
+                incr back
+            }
+        }
+        if {!$back} break
+    }
+    puts "eco: [dict size $swapped] SLVT cells went to LVT ([expr {$kept - [dict size $swapped]}] taken back), [format %.1f [expr {100.0 * ($share - [dict size $swapped]) / $cells}]]% SLVT, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    report_stage eco_vt
 }
 
 save_stage eco

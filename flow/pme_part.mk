@@ -79,7 +79,9 @@ export ABSTRACT_SOURCE := final
 
 # clock tree
 export CTS_WIRE_LAYER := M5
-export CTS_BUFFERS := BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_FIRST_GATE_CELL := ICGx4_ASAP7_75t_R
+export CTS_GATE_CELL := ICGx2_ASAP7_75t_R
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 65
@@ -90,6 +92,11 @@ export CTS_SETUP_MARGIN := 0
 export CTS_HOLD_MARGIN := 6
 export CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_SL
 export CTS_MACRO_LEVELS := 1
+export CTS_GROUP_CLOCK := clk
+export CTS_GROUP_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_GROUP_STEP := 20
+export CTS_GROUP_SPREAD := 50
+export CTS_MACRO_REACH := 60
 export CTS_OPTIONS :=
 export CTS_PARTITIONS :=
 
@@ -106,4 +113,7 @@ export ROUTE_SLEW_MARGIN := 20
 # the routed layout is repaired once more on its extracted wires, with the same margins as at global routing
 export ECO_SETUP_MARGIN := 0
 export ECO_HOLD_MARGIN := 5
+# SLVT cells with the most setup slack go back to LVT on the routed layout, down to this share of the cells (%)
+export ECO_VT_SHARE := 26
+export ECO_VT_SLACK := 60
 export ECO_ROUNDS := 3

@@ -96,7 +96,9 @@ export ABSTRACT_SOURCE := final
 # the tree below is built for the top's own registers; the trunk from the port to the die centre and the equal
 # branches to the partitions are added after it, on the partitions' LEF pins and their slow timing view
 export CTS_WIRE_LAYER := M5
-export CTS_BUFFERS := BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_FIRST_GATE_CELL := ICGx4_ASAP7_75t_R
+export CTS_GATE_CELL := ICGx2_ASAP7_75t_R
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 65
@@ -106,7 +108,12 @@ export CTS_NDR := root_only
 export CTS_SETUP_MARGIN := 0
 export CTS_HOLD_MARGIN := 6
 export CTS_MACRO_BUFFER := BUFx24_ASAP7_75t_SL
-export CTS_MACRO_LEVELS := 1
+export CTS_MACRO_LEVELS := 2
+export CTS_GROUP_CLOCK := clk
+export CTS_GROUP_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_GROUP_STEP := 20
+export CTS_GROUP_SPREAD := 50
+export CTS_MACRO_REACH := 60
 export CTS_OPTIONS :=
 export CTS_PARTITIONS := pme_part
 export CTS_PARTITION_CLOCK := clk
@@ -115,7 +122,7 @@ export CTS_TRUNK_PORT := clk
 export CTS_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
 export CTS_TRUNK_STEP := 150
 export CTS_BALANCE_ROUNDS := 12
-export CTS_BALANCE_STEP := 30
+export CTS_BALANCE_STEP := 24
 
 # routing
 # trunk nets, which reach no register or macro pin, are held to M6 and M7
@@ -127,10 +134,14 @@ export ROUTE_CASE_PORTS := scan_en test_mode
 export ROUTE_SLEW_MARGIN := 20
 
 # repair on the routed layout
-# the routed layout is repaired once more on its extracted wires. setup keeps 25 ps in hand, because sign-off read
-# the bank read data into the partitions 8.2 and 13.3 ps worse than the flow's extraction (signoff-top-03 and -04)
-export ECO_SETUP_MARGIN := 25
+# the routed layout is repaired once more on the parasitics of the extraction step, which sign-off also runs. the flow's
+# timer then read the worst setup of both levels within 0.2 ps of sign-off's (runs/closure-01.rst), so setup keeps
+# 5 ps in hand only for the shift and bist modes, which the flow does not time
+export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN := 5
+# SLVT cells with the most setup slack go back to LVT on the routed layout, down to this share of the cells (%)
+export ECO_VT_SHARE := 26
+export ECO_VT_SLACK := 60
 export ECO_ROUNDS := 6
 
 # equivalence
