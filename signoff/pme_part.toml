@@ -19,13 +19,30 @@ sdc = ["constraints/pme_part.sdc"]
 name = "bist"
 sdc = ["constraints/pme_part.sdc"]
 
-# every partition input enters a flop and every output leaves one, so the outside takes 60% of the core period
+# every partition input enters a flop and every output leaves one, so the outside takes 60% of the core period. the
+# top's node responses, stream bytes and table writes change no earlier than 60, 30 and 50 ps after the mean clock
+# arrival (constraints/pme_part.sdc, minimum input delays); every other input may change at the clock
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 60.0]
+input_pct = [6.61, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[timing.port]]
+name = ["in_*"]
+input_pct = [3.31, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["cfg_*"]
+input_pct = [5.51, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["rst_n", "test_mode", "scan_en", "scan_in*", "bist_*", "match_credit"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
