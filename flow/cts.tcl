@@ -345,6 +345,40 @@ if {[llength $partition_pins]} {
     }
 }
 
+# clearance from macros
+# the rows beside a macro are fed from one side only, and a tree buffer there drew the partition's worst drop (0.44% at
+# full load, 1.6 um from a macro). tree buffers within CTS_MACRO_CLEARANCE of a macro move out to that distance; the
+# buffers at macro clock pins stay.
+set clearance [expr {round($::env(CTS_MACRO_CLEARANCE) * $dbu)}]
+set macro_boxes [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getBBox
+}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_macro* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach macro $macro_boxes {
+        set left [expr {[$macro xMin] - $clearance}]
+        set right [expr {[$macro xMax] + $clearance}]
+        set bottom [expr {[$macro yMin] - $clearance}]
+        set top [expr {[$macro yMax] + $clearance}]
+        if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= $bottom || [$box yMin] >= $top} continue
+        set moves [list [list [expr {$left - [$box xMax]}] 0] [list [expr {$right - [$box xMin]}] 0] \
+            [list 0 [expr {$bottom - [$box yMax]}]] [list 0 [expr {$top - [$box yMin]}]]]
+        set best [lindex [lsort -integer -index 2 [lmap move $moves {
+            lassign $move dx dy
+            list $dx $dy [expr {abs($dx) + abs($dy)}]
+        }]] 0]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [lindex $best 0]}] [expr {$y + [lindex $best 1]}]
+        incr moved
+        break
+    }
+}
+puts "cts: $moved tree buffers moved clear of the macros"
+detailed_placement
+
 # timing after the tree
 # the constraints are read again with the tree built, so the clocks are propagated and the port budgets count from the
 # mean arrival at the registers

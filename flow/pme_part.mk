@@ -97,6 +97,7 @@ export CTS_GROUP_BUFFER := BUFx12f_ASAP7_75t_SL
 export CTS_GROUP_STEP := 20
 export CTS_GROUP_SPREAD := 50
 export CTS_MACRO_REACH := 60
+export CTS_MACRO_CLEARANCE := 5
 export CTS_OPTIONS :=
 export CTS_PARTITIONS :=
 
