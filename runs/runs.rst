@@ -200,14 +200,75 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 0
      - 0
      - 40,784 own
-     - 
+     - 5,112 um2 of own cells
      - ``signoff-top-05.rst``
+   * - closure-01
+     - 7aa299e
+     - ``pme_part``
+     - hand-off views
+     - +34.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 44,236
+     - outline 174.528 x 140.4 um
+     - ``closure-01.rst``
+   * - closure-01
+     - 7aa299e
+     - ``pme_top``
+     - hand-off views
+     - +55.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 39,863 own
+     - outline 585.792 x 292.776 um
+     - ``closure-01.rst``
+   * - signoff-part-04
+     - f15896b
+     - ``pme_part``
+     - whole sign-off run, sdc failed
+     - +44.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 44,332
+     - 6,918 um2 of cells
+     - ``closure-01.rst``
+   * - signoff-part-05
+     - 7aa299e
+     - ``pme_part``
+     - whole sign-off run, passed
+     - +35.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 44,236
+     - 6,899 um2 of cells
+     - ``closure-01.rst``
+   * - signoff-top-06
+     - 7aa299e
+     - ``pme_top``
+     - whole sign-off run, passed
+     - +59.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 39,863 own
+     - 4,762 um2 of own cells
+     - ``closure-01.rst``
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 477cbca. Its synthesized area at 54% utilization gives the partition outline of
-174.528 x 140.4 um (53.7%), now fixed by ``FP_WIDTH`` and ``FP_HEIGHT`` in ``flow/pme_part.mk``, and the top outline of
-585.792 x 292.824 um that the floorplan derives from it. The last two RTL changes came from failing tests (design review
+174.528 x 140.4 um (53.7%), now fixed by ``FP_WIDTH`` and ``FP_HEIGHT`` in ``flow/pme_part.mk``, and the top outline that
+the floorplan derives from it, 585.792 x 292.776 um since the channels were brought to 11.976 um (585.792 x 292.824 um
+before). The last two RTL changes came from failing tests (design review
 rows 24 and 25). From here an RTL change needs a reason from a report, a review or a failing test, and is recorded here
 with that reason.
