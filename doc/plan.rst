@@ -260,29 +260,36 @@ for ``SDFH`` scan flops after the floorplan and stitches chains by location afte
 domain and never ends on a synchronizer's first stage. Each partition has eight chains and the top four (three ``core_clk``
 chains and one ``reg_clk`` chain), with at most 1,500 flops a chain. The first synthesis gave a partition 9,724 flops, more
 than four chains of 1,500 hold, so the partition has eight. In the frozen design a partition's 8,292 flops form chains of
-1,036 and 1,037 (part-04), and the top's 3,313 scanned flops form ``core_clk`` chains of 1,075, 1,076 and 1,076 and a
-``reg_clk`` chain of 86 (top-03).
+1,036 and 1,037, and the top's 3,313 scanned flops form ``core_clk`` chains of 1,075, 1,076 and 1,076 and a ``reg_clk``
+chain of 86 (closure-01).
 
-Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``pme_clock_gate``, with the test enable tied to ``scan_en``. There is one gate for
-each engine, pool, walker, bank and top unit, and synthesis adds gates for register groups with a common enable. At least 90% of
-flops are behind a gate. Idle engines and walkers stop their clocks and their macros.
+Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``pme_clock_gate``, with the test enable tied to ``scan_en``, and the tree stage
+resizes them (see Budgets). There is one gate for each engine, pool, walker, bank and top unit, and synthesis adds gates for
+register groups with a common enable. At least 90% of flops must be behind a gate, and 99.3% of a partition's flops and 98.6%
+of the top's are (closure-01, ``make check-gating``). Idle engines and walkers stop their clocks and their macros.
 
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of 585.792 x 292.824 um (run top-03, see Sizes), with data flowing west to east. The four partitions
-stand in the corners, two at each end, with a channel between the northern and southern partition of each pair. The floorplan
-sets the channel to 12 um and then moves the northern partitions up to the next position at which their mirrored M4 pins fall on
-the top's tracks, half an M4 pitch off the grid. Both channels are therefore 12.024 um wide (top-03), 24 nm over the
-specification's 12 um. ``make check-floorplan`` measures them and fails on this, and it stays open. The southwest partition is
-placed R0, northwest MX, southeast MY and northeast R180, so one abstract serves all four and every partition's signal pins face
-the centre region. The centre holds the eight banks in a north row and a south row of four, with pin edges facing a shared logic
-column, and the crossbar, dispatcher, merge and register logic in the band between the rows. Stream pins sit on the west edge at
-the mouth of the west channel and match pins on the east edge at the mouth of the east channel. Register and test pins sit on
-the south edge of the centre region. The clock enters on M7 at the south edge, 7.888 um from the southwest corner (top-03), in
-the first gap between the top's M7 straps. Its trunk rises on M7 over the southwest partition to the west channel and runs along
-the channel on M6 to a tap point at the die centre, from which equal branches feed the four partition clock pins and the centre
-logic.
+The top is a 2:1 rectangle of 585.792 x 292.776 um (run closure-01, see Sizes), with data flowing west to east. The four
+partitions stand in the corners, two at each end, with a channel between the northern and southern partition of each pair. The
+floorplan sets the channel to 12 um and then moves the northern partitions down to the nearest position at which their mirrored
+M4 pins fall on the top's tracks, half an M4 pitch off the grid. Both channels are therefore 11.976 um wide, within the
+specification's 12 um. The floorplan check (``make check-floorplan``), run on the final layout of closure-01, reads:
+
+.. code-block:: text
+
+   channel west, u_part0 and u_part1: 11.976 um (at most 12.000 um)
+   channel east, u_part2 and u_part3: 11.976 um (at most 12.000 um)
+
+The southwest partition is placed R0, northwest MX, southeast MY and northeast R180, so one abstract serves all four and every
+partition's signal pins face the centre region. The centre holds the eight banks in a north row and a south row of four, with
+pin edges facing a shared logic column, and the crossbar, dispatcher, merge and register logic in the band between the rows.
+Stream pins sit on the west edge at the mouth of the west channel and match pins on the east edge at the mouth of the east
+channel. Register and test pins sit on the south edge of the centre region. The clock enters on M7 at the south edge, 7.888 um
+from the southwest corner (closure-01), in the first gap between the top's M7 straps. Its trunk rises on M7 over the southwest
+partition to the west channel and runs along the channel on M6 to a tap point at the die centre, from which equal branches feed
+the four partition clock pins and the centre logic.
 
 In a partition, the four transition tables stand along the outer south edge with their pin edges facing their engines, since the
 step loop runs from ``rd_out`` to ``addr_in``. Two 84 um tables do not fit along the 138 um west edge, so all four stand on the
@@ -296,9 +303,9 @@ array fits any die size. The grid sizes are derived under Budgets.
 
 .. figure:: pme_top_routed.png
    :width: 800
-   :alt: pme_top after routing (run top-03)
+   :alt: pme_top after routing (run closure-01)
 
-   The routed top of run top-03: the four partitions and the eight banks, the top's own wires by layer pair, the clock
+   The routed top of run closure-01: the four partitions and the eight banks, the top's own wires by layer pair, the clock
    trunk from the clock pin, and each pin group beside its edge. ``make picture-top PICTURE_STAGE=final`` draws it from the
    top's final DEF into ``build/pme_top/routed.png``.
 
@@ -312,34 +319,39 @@ array fits any die size. The grid sizes are derived under Budgets.
      - Top, frozen design
    * - Cells after synthesis
      - 24,000
-     - 37,458 (signoff-part-03)
+     - 37,458 (signoff-part-05)
      - 17,000 own
-     - 23,247 own (signoff-top-05)
+     - 23,373 own (signoff-top-06)
    * - Flops
      -
-     - 8,292 (part-04)
+     - 8,292 (closure-01)
      -
-     - 3,367 (top-03)
+     - 3,367 (closure-01)
    * - Cells placed and routed, taps and fill left out
      -
-     - 46,658 (part-04)
+     - 44,236 (closure-01)
      -
-     - 40,784 own (top-03)
+     - 39,863 own (closure-01)
    * - Cell area after synthesis
      - about 3,600 um2
-     - 5,634 um2 (part-04)
+     - 5,634 um2 (closure-01)
      - about 2,600 um2
-     - 3,044 um2 (top-03)
+     - 3,046 um2 (closure-01)
    * - Cell area routed
      -
-     - 7,111 um2 (signoff-part-03)
+     - 6,899 um2 (signoff-part-05)
      -
-     - 5,112 um2 (signoff-top-05)
+     - 4,762 um2 (signoff-top-06)
    * - Added by scan, repair, tree, hold buffers and taps
      - about 600 um2
-     - 1,477 um2
+     - 1,266 um2
      - about 500 um2
-     - 2,068 um2
+     - 1,716 um2
+   * - SLVT share of the placed cells (``make check-slvt``)
+     -
+     - 12.7% (closure-01)
+     -
+     - 13.1% (closure-01)
    * - Macros
      - 6,146 um2
      - 6,146 um2
@@ -347,30 +359,33 @@ array fits any die size. The grid sizes are derived under Budgets.
      - 22,344 um2 and four partitions
    * - Utilization
      - 54%
-     - 53.7% at the floorplan (part-04), 56.1% routed (signoff-part-03)
+     - 53.7% at the floorplan (part-04), 55.2% routed (signoff-part-05)
      -
      -
    * - Outline
      - about 156 x 124 um
-     - 174.528 x 140.4 um (part-04)
+     - 174.528 x 140.4 um (closure-01)
      - about 520 x 260 um
-     - 585.792 x 292.824 um (top-03)
+     - 585.792 x 292.776 um (closure-01)
    * - Die area, against the specification's goal
      -
-     - 24,503.7 um2, goal 24,504 um2 (signoff-part-03)
+     - 24,503.7 um2, goal 24,504 um2 (signoff-part-05)
      -
-     - 171,534 um2, goal 171,534 um2 (signoff-top-05)
+     - 171,505.8 um2, goal 171,534 um2 (signoff-top-06)
 
-The partition outline is derived from the synthesized cell area, the scan flops' extra area, an 8% allowance for timing
-repair and the clock tree, 150 um2 of hold buffers at the macro inputs and the taps, together with the macros, at 54%
-utilization and the aspect ratio that the four tables need along the south edge, rounded up to the placement steps
-(1.728 um across and 2.16 um up). For the frozen RTL this gave 174.528 x 140.4 um at 53.7% (part-04). That outline is now
-fixed in the partition's settings, and the specification's die-area goal of 24,504 um2 is its area. The top's height is two
-partitions and the channel as placed (140.4 + 12.024 + 140.4 um), and its width is twice the height rounded up to the
-1.728 um step, which gives 585.792 x 292.824 um and the goal of 171,534 um2. The hit pool depth was lowered to 4 after the
-first synthesis (45,089 cells at depth 8), which is the lowest accepted value; the remaining excess over the estimate comes
-from the pools' position compares, the chunk slots and the two-word prefetch of each engine. The cell areas after
-synthesis are the synthesis reports' totals less the macros, and the added area is the routed cell area less that figure.
+The partition outline is derived from the synthesized cell area, the scan flops' extra area, an 8% allowance for timing repair
+and the clock tree, 150 um2 of hold buffers at the macro inputs and the taps, together with the macros, at 54% utilization and
+the aspect ratio that the four tables need along the south edge, rounded up to the placement steps (1.728 um across and 2.16 um
+up). For the frozen RTL this gave 174.528 x 140.4 um at 53.7% (part-04). That outline is now fixed in the partition's settings,
+and the specification's die-area goal of 24,504 um2 is its area. The top's height is two partitions and the channel as placed
+(140.4 + 11.976 + 140.4 um), and its width is twice the height rounded up to the 1.728 um step, which gives
+585.792 x 292.776 um. The top's goal of 171,534 um2 was taken from the earlier outline of 585.792 x 292.824 um, whose channels
+were 12.024 um wide, so the frozen outline lies 28 um2 inside it. The hit pool depth was lowered to 4 after the first synthesis
+(45,089 cells at depth 8), which is the lowest accepted value; the remaining excess over the estimate comes from the pools'
+position compares, the chunk slots and the two-word prefetch of each engine. The cell areas after synthesis are the synthesis
+reports' totals less the macros and, at the top, the four partitions. The added area is the routed cell area less that figure.
+The top's synthesis reads the partition's timing views, so its count and area moved slightly with the closure-01 partition
+(23,247 cells and 3,044 um2 on top-03).
 
 Budgets
 -------
@@ -398,10 +413,44 @@ come. The second is cut only after 4,096 cycles, so that a flow that keeps sendi
 way, and back-pressure of up to that length cuts nothing.
 
 Clock: insertion delay at most 595 ps from the entry point, shared as at most 300 ps to a partition pin and at most 260 ps from
-the pin to a sink, with 35 ps in reserve. Skew at most 100 ps over all core-clock sinks of both levels, measured flat. The
-frozen design reaches its sinks 504.8 to 587.8 ps after the entry point with 83.1 ps of skew at SS (top-03,
-``make check-flat-timing``), but a partition's mean arrival from its pin is 303.8 ps (signoff-part-03), over its 260 ps
-share, which stays open. These figures are estimates, because the macros have typical-only views.
+the pin to a sink, with 35 ps in reserve. Skew at most 100 ps over all core-clock sinks of both levels, measured flat.
+
+The tree stage sizes the clock gates before it builds the tree: a gate on the clock itself becomes ``ICGx4``, and a gate behind
+another gate ``ICGx2``. The tree uses ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` only. Each first-level gate, and each set of
+ungated registers on one driver, is a group, and a group whose sinks all arrive more than 50 ps before the latest sink takes
+delay cells on its clock input. At the top, the trunk is balanced so that the middle of the top's sink range (registers and
+macro clock pins) meets the middle of the partitions' range, taken from the partition view's early and late clock tables.
+
+.. list-table:: Clock figures of the frozen design (estimates, because the macros have typical-only views)
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Measured
+     - Run
+   * - A partition's mean clock arrival from its pin, SS
+     - at most 260 ps
+     - 252.5 ps
+     - signoff-part-05
+   * - Insertion from the entry point, SS, flat (``make check-flat-timing``)
+     - at most 560 ps (595 ps less the reserve)
+     - 432.6 to 518.4 ps
+     - closure-01
+   * - Skew over every core-clock sink, SS
+     - at most 100 ps
+     - 85.8 ps
+     - closure-01
+   * - Insertion and skew, FF
+     -
+     - 287.2 to 356.9 ps, 69.7 ps
+     - closure-01
+   * - Flat setup WNS at SS, hold WNS at FF
+     -
+     - +34.9 ps, +7.2 ps
+     - closure-01
+
+The latest sink, a partition register, is 76.6 ps inside the 595 ps limit and 41.6 ps inside the 560 ps that the reserve
+leaves.
 
 IR drop: the specification allows 3% at 1.25 times full-load power, which is 2.4% at full load, shared as 0.4% inside a
 partition (from its M6 pins) and 2.0% at the top (from the bumps to the partition pins and the top cells). Power and drop are
@@ -422,10 +471,13 @@ the adjusted capacity nearly tripled, so the top keeps its M5 pitch.
 In a partition the worst points are also large clock buffers, most of all beside a macro, whose grid halo cuts the nearest
 core straps. About 70% of their drop lies in the M1 and M2 rails between M5 straps and most of the rest in the stacked vias
 from M2 to M5. M5 straps every 2.16 um instead of 4.32 um halve that run of rail. The M6 straps, which are the pins, keep
-their 4.32 um pitch.
+their 4.32 um pitch. The rows beside a macro are fed from one side only, so clock tree buffers keep 5 um clear of the
+partition's macros. In the first build of closure-01, without that clearance, a ``BUFx24`` 1.6 um from an engine's macro
+read 0.438% at full load, over the partition's 0.4% share.
 
 The table gives the drop that ``make check-ir`` finds at SS, as estimates. The first two rows are trial layouts on the RTL of
-commit 477cbca, and the last is the frozen design.
+commit 477cbca, and the last is the frozen design. Sign-off's own analysis reads 0.23% in the partition (signoff-part-05) and
+1.08% at the top (signoff-top-06).
 
 .. list-table:: Static drop at full load
    :header-rows: 1
@@ -451,13 +503,34 @@ commit 477cbca, and the last is the frozen design.
      - 0.82%
      - 1.41%
      - 1.30%
-   * - Final layouts with the second grid (part-04 and top-03)
-     - 0.25%
-     - 0.23%
-     - 0.75%
-     - 0.72%
-     - 1.26%
-     - 1.18%
+   * - Final layouts with the second grid and the tree's clearance at the partition's macros (closure-01)
+     - 0.263%
+     - 0.243%
+     - 0.695%
+     - 0.703%
+     - 1.198%
+     - 1.183%
 
 Power: idle is no traffic with clocks running, and its standard-cell power must be at most 15% of full-load power. Quarter rate
-is one beat per engine every 64 cycles, and its total power must be at most 40% of full load.
+is one beat per engine every 64 cycles, and its total power must be at most 40% of full load. A macro takes the
+specification's power in each cycle in which it is enabled, and at full load every macro counts as enabled in every cycle.
+
+.. list-table:: Power of the whole block at SS, ``make check-power`` on closure-01 (estimates)
+   :header-rows: 1
+
+   * - Workload
+     - Judged figure
+     - Share of full load
+     - Limit
+   * - Full load
+     - standard cells and macros enabled, 193.0 mW
+     - 100%
+     -
+   * - Idle
+     - standard cells, 8.2 mW
+     - 4.3%
+     - 15%
+   * - Quarter rate
+     - standard cells and macros enabled, 48.8 mW
+     - 25.3%
+     - 40%
