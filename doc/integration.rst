@@ -5,17 +5,18 @@ The PME is delivered as one hard block, ``pme_top``, with the four partitions an
 what the chip needs around it. Ports, records and registers are specified in the interface specification (Interface of the
 pattern match engine), and the floorplan and budgets are derived in the design plan (Pattern match engine: design plan,
 sections Floorplan and Budgets), whose floorplan picture shows the routed block with its pin groups and clock entry. Every
-figure below names the run that gave it. Runs top-03 and part-04 are the frozen design.
+figure below names the run that gave it. Run closure-01 gives the layouts of the frozen design at both levels, signed off by
+the whole runs signoff-part-05 and signoff-top-06.
 
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle of 585.792 x 292.824 um, fixed at RTL freeze (top-03), with data flowing west to east. It is
-meant to be placed R0, so that the stream pins face the packet buffer on the west and the clock pin lies at the southwest
-corner, where the SoC clock spine ends. Signals route on M2 to M7 inside the block. The abstract blocks M1 to M9 over the
-whole outline, so no chip wire crosses the block, and its supply pins are the M9 straps.
+The block is a 2:1 rectangle of 585.792 x 292.776 um (closure-01), with data flowing west to east. It is meant to be placed
+R0, so that the stream pins face the packet buffer on the west and the clock pin lies at the southwest corner, where the SoC
+clock spine ends. Signals route on M2 to M7 inside the block. The abstract blocks M1 to M9 over the whole outline, so no chip
+wire crosses the block, and its supply pins are the M9 straps.
 
-.. list-table:: Pin map from the final DEF of top-03, with spans along the edge from the die origin
+.. list-table:: Pin map from the final DEF of closure-01, with spans along the edge from the die origin
    :header-rows: 1
 
    * - Edge
@@ -30,20 +31,20 @@ whole outline, so no chip wire crosses the block, and its supply pins are the M9
        ``s_axis_tvalid``, ``s_axis_tready``
      - 168
      - M4, M6
-     - y 140.928 to 151.896
+     - y 140.928 to 151.840
    * - East
      - match
      - ``m_match_data[63:0]``, ``m_match_valid``, ``m_match_ready``
      - 66
      - M4, M6
-     - y 140.928 to 149.784
+     - y 141.888 to 148.728
    * - South
      - register
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
        ``reg_rdata[31:0]``
      - 85
      - M5, M7
-     - x 285.184 to 296.376
+     - x 276.864 to 296.376
    * - South
      - test
      - ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``scan_in[35:0]``,
@@ -60,12 +61,12 @@ whole outline, so no chip wire crosses the block, and its supply pins are the M9
    * - Over the block
      - supply
      - ``VDD``, ``VSS``
-     - 94 straps each
+     - 93 straps each
      - M9
      - 1.6 um straps across the full height, each rail every 6.25 um
 
 The west and east pins stand in the mouths of the channels between the northern and southern partitions (y 140.4 to
-152.424). The register and test groups share the south edge of the centre region, between the partition columns (x 174.528
+152.376). The register and test groups share the south edge of the centre region, between the partition columns (x 174.528
 to 411.264). Each group is given a stretch in proportion to its pin count, and the register pins are placed at the eastern
 end of theirs. The groups are set by ``PIN_GROUP_*`` and ``PIN_SIDE_*`` in the top's flow settings.
 
@@ -84,14 +85,20 @@ clock pins and the top's own tree.
      - Value
      - Run
    * - Insertion from the ``clk`` pin to every core-clock sink, at SS, measured flat
-     - 504.8 to 587.8 ps (limit 595 ps)
-     - top-03
+     - 432.6 to 518.4 ps (limit 595 ps)
+     - closure-01
    * - Skew over every core-clock sink of both levels, at SS
-     - 83.1 ps (limit 100 ps)
-     - top-03
+     - 85.8 ps (limit 100 ps)
+     - closure-01
+   * - Insertion and skew at FF, measured flat
+     - 287.2 to 356.9 ps, 69.7 ps
+     - closure-01
+   * - Mean arrival at the block's core-clock registers from ``clk``, at SS, from which the port budgets count
+     - 444.1 ps
+     - signoff-top-06
    * - Mean arrival at a partition's registers from its own clock pin, at SS
-     - 303.8 ps (the plan's share is 260 ps, open)
-     - signoff-part-03
+     - 252.5 ps (the plan's share is 260 ps)
+     - signoff-part-05
 
 Power and bumps
 ---------------
@@ -102,7 +109,7 @@ centres them (rounded to 10 nm). Each bump feeds the two M9 straps of its rail u
 apart. The floorplan writes these feed points to ``build/pme_top/bumps.tsv`` (net, layer, x, y), and sign-off's static drop
 assumes that the package feeds every bump.
 
-.. list-table:: Bump array (top-03)
+.. list-table:: Bump array (closure-01)
    :header-rows: 1
 
    * - Figure
@@ -112,15 +119,15 @@ assumes that the package feeds every bump.
    * - Column centres
      - x = 17.9 + 50i um, i = 0 to 11 (17.9 to 567.9 um)
    * - Row centres
-     - y = 21.41 + 50j um, j = 0 to 5 (21.41 to 271.41 um)
+     - y = 21.39 + 50j um, j = 0 to 5 (21.39 to 271.39 um)
    * - Rail
-     - VDD where i + j is even (the southwest bump at 17.9, 21.41 um), VSS where it is odd, 36 of each
+     - VDD where i + j is even (the southwest bump at 17.9, 21.39 um), VSS where it is odd, 36 of each
    * - Pad
      - 16 um square
    * - Feed points
      - 10 a bump on M9, 720 in all
    * - Static drop at full load, SS (estimate)
-     - 1.09% at the top (signoff-top-05), 0.19% in a partition (signoff-part-03)
+     - 1.08% at the top (signoff-top-06), 0.23% in a partition (signoff-part-05)
 
 Timing at the boundary
 ----------------------
@@ -237,17 +244,17 @@ flops are not scanned.
      - partition ``p = chain / 8``, chain ``c = chain mod 8``
      - ``core_clk``
      - 1,036 for even ``c``, 1,037 for odd ``c`` (8,292 a partition)
-     - part-04
+     - closure-01
    * - 32, 33, 34
      - top
      - ``core_clk``
      - 1,075, 1,076, 1,076
-     - top-03
+     - closure-01
    * - 35
      - top
      - ``reg_clk``
      - 86
-     - top-03
+     - closure-01
 
 The longest chain holds 1,076 flops, so a full load takes 1,076 shift cycles, 10.76 us at the 100 MHz shift clock, and
 36,481 flops are scanned in all.
@@ -268,40 +275,77 @@ four times inside ``pme_top.gds``, and its other views serve timing and extracti
      - The routed layout streamed with the kit's cells and the partitions' own streams. The kit's fake SRAMs ship no layout
        and stay empty cells.
    * - ``pme_top.lef``
-     - Abstract: size 585.792 x 292.824 um, symmetry X and Y, 400 signal pins on M4 to M7, ``VDD`` and ``VSS`` on the M9
+     - Abstract: size 585.792 x 292.776 um, symmetry X and Y, 400 signal pins on M4 to M7, ``VDD`` and ``VSS`` on the M9
        straps, and obstructions over the whole outline on M1 to M9
    * - ``pme_top_ss.lib``, ``pme_top_tt.lib``, ``pme_top_ff.lib``
-     - Timing models of the final layout in ``func`` with the propagated tree (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V
-       0 C), each written in a session that loads only its corner, in ps and fF
+     - Timing models of the final layout in ``func`` with the propagated tree and the parasitics of ``pme_top.spef``
+       (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), each written in a session that loads only its corner, in ps and
+       fF
    * - ``pme_top.v``
      - Final netlist, with ``pme_part`` as a block whose netlist is ``pme_part.v`` in the partition's folder
    * - ``pme_top.spef``
-     - Parasitics of the routed top, extracted with the kit's rules, without the partitions (``pme_part.spef``)
+     - Parasitics of the routed top, without the partitions (``pme_part.spef``), extracted from the final DEF with the
+       kit's rules and via resistances by the same extractor and settings as sign-off's. The flow's final timing report,
+       the timing models and the own checks read the same file.
    * - ``pme_top_func.sdc``, ``pme_top_shift.sdc``, ``pme_top_bist.sdc``
      - Constraints of each mode as written from the final layout with the propagated tree, in ps. The source is
        ``constraints/pme_top.sdc`` with ``SIGNOFF_MODE`` set to the mode.
 
+The partition's constraints and timing views count its port budgets from the mean clock arrival at its registers. Every
+input may arrive up to 545 ps (60% of the period) after it and every output leaves 545 ps to the top, with minimum output
+delays of 0. The top launches the node responses, stream bytes and table writes behind long wires, so these inputs carry
+minimum delays.
+
+.. list-table:: Minimum input delays of the partition, from its mean clock arrival (``pme_part_*.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Minimum input delay
+     - Launched at the top from
+   * - ``node_rsp_*``
+     - 60 ps
+     - the bank macros
+   * - ``in_*``
+     - 30 ps
+     - the stream registers
+   * - ``cfg_*``
+     - 50 ps
+     - the register bridge
+   * - every other input
+     - 0
+     -
+
+These budgets took about 1,700 hold buffers out of each partition (closure-01). A change at the top must not let these
+inputs change sooner after the partition's clock edge. Flat timing checks these crossings with the rest (worst hold
++7.2 ps at FF, closure-01).
+
 Estimates and open items
 ------------------------
 
-Timing and power figures, and the static drop that rests on the power, use the kit's typical-only SRAM views with a 10%
-derate, so they are estimates. Two targets are open on the frozen design:
+No target is open on the frozen design. The partition's clock share (252.5 ps against 260 ps, signoff-part-05) and the
+channels (11.976 um against 12 um, closure-01) are met. Three weaknesses stay listed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - Specification or plan
-     - Measured
+   * - Weakness
+     - Figure
      - Run
-   * - A partition's share of the clock insertion, from its pin to a sink
-     - at most 260 ps (plan)
-     - 303.8 ps mean arrival at SS (estimate). The flat insertion from ``clk`` is within its 595 ps.
-     - signoff-part-03
-   * - Channels between partitions
-     - at most 12 um (specification)
-     - 12.024 um, west and east (``make check-floorplan``)
-     - top-03
+     - Why it stays
+   * - Design-repair buffers at the top's global routing
+     - about 7,900 of the top's 9,228 design-repair buffers, on resets, block inputs and wires over the hardened blocks
+     - closure-01
+     - They are the router's cures against crosstalk. Sign-off does not analyse noise, and the asynchronous resets run
+       across the whole die, so they are kept.
+   * - Cells against the specification's estimate
+     - 37,458 a partition and 23,373 at the top after synthesis, against about 24,000 and 17,000
+     - signoff-part-05, signoff-top-06
+     - The hit pool depth is already 4, the lowest accepted value (design plan, Sizes).
+   * - Typical-only SRAM views
+     - every timing and power figure in these notes, and the static drop that rests on the power, with a 10% derate on
+       the macros
+     - every run
+     - The kit gives its SRAMs a typical view only, so these figures are estimates.
 
-A build of both levels from a clean checkout was compared with the working build at commit bfc98c4 and gave the same GDS.
-The 25 ps of setup that the top's ECO stage keeps in hand since commit 70a19f0 was not rebuilt that way to the GDS.
+The closure-01 layouts are the working build of commit 7aa299e. The comparison of a build from a clean checkout with the
+working build, which gave the same GDS at commit bfc98c4, predates the closure changes and has not been repeated on them.
