@@ -156,3 +156,11 @@ to 22 were found while the interface was settled, and rows 23 and 24 by bench pr
      - The gate opens only when the low-water mark has moved ahead of the engine's copy, the one case in which the copy
        is written.
      - bench: at most four macro clock edges in the 20 cycles after ``rst_n`` rises, and none in the idle window
+   * - 26
+     - The partition's inputs carry a minimum delay of 0 against the partition's clock, so every node response, stream
+       byte and table write bit inside each partition is padded to meet hold against a change at the clock edge, although
+       the top launches all of them behind long wires (about 1,900 hold buffers a partition).
+     - low
+     - Minimum input delays of 60, 30 and 50 ps on the node, stream and table ports, below what the top delivers; the
+       hold buffers for them stand at the top where a path needs them.
+     - flat timing (``make check-flat-timing``) and the top's sign-off run, which times the partition's hold arcs
