@@ -199,7 +199,8 @@ VSS), because the analysis rounds its own figure to three digits.
    :width: 100%
 
    The top's own drop on each rail at 1.25 times full load (estimate), with the partitions and banks in grey and the
-   worst point ringed. ``make check-ir`` writes it as ``$(CHECK_OUT)/ir/pme_top_ir.png``.
+   worst point ringed. ``make check-ir`` writes it as ``$(CHECK_OUT)/ir/pme_top_ir.png``. The committed picture was
+   drawn again by release-1.0, on the release layout (``runs/release-1.0.rst``).
 
 Checks seen to fail
 -------------------

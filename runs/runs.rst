@@ -262,6 +262,18 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 39,863 own
      - 4,762 um2 of own cells
      - ``closure-01.rst``
+   * - release-1.0
+     - 85af25a
+     - both
+     - clean ``make signoff`` with the release bars, passed
+     - +35.2 / +59.8
+     - 0
+     - +8.0 / +7.3
+     - 0
+     - 0
+     - 44,236 / 39,863 own
+     - GDS equal to closure-01's
+     - ``release-1.0.rst``
 
 RTL freeze
 ----------
