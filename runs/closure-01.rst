@@ -277,6 +277,9 @@ configuration then allowed for every input. The configuration now gives those po
      - 39,863
 
 The flow's final reports read +34.9 ps and +55.3 ps of setup and +8.0 ps and +7.2 ps of hold on these layouts. The
-partition agrees within 0.3 ps; the top's setup reads 4.5 ps lower in the flow than in sign-off, on the safe side.
+partition agrees within 0.3 ps. The top's setup reads 4.5 ps lower in the flow than in sign-off, on the safe side, on
+the same path (``u_stream_in.entry_q[0][42]`` to ``u_stream_in.byte_credit_q[107]``) with equal clock arrivals and equal
+parasitics: the router's timer reads two gates with stacked inputs slower, ``OA331x1`` by 3.6 ps and ``OR3x1`` by 1.1 ps,
+and every other arc within 0.5 ps. That difference lies in the timers' models, not in the flow's data, and is left.
 The own checks on these layouts all passed (``make check-targets``, ``check-test-netlist``, ``check-flat-timing``,
 ``check-power``, ``check-ir``); their figures are in the tables above.
