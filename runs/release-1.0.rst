@@ -47,6 +47,14 @@ Own checks
    PASS check-power pme_top: estimate at SS: full load 193.0 mW (50.2 cells, 142.8 macros at their stated power), idle cells 8.2 mW = 4.3% (limit 15%; 16.4% of the full-load cells), quarter rate 48.8 mW = 25.3% (limit 40%); 4.9% of pins annotated
    PASS check-ir: estimate at SS, static drop at 1.25 times full-load power, scaled from the full-load result: VDD 1.198% (partition 0.329, top 0.869), VSS 1.183% (partition 0.304, top 0.879) of 0.63 V (limit 3%, full-load shares 0.4% partition and 2% top)
 
+``make check-floorplan``, which ``make signoff`` does not run, was run afterwards on the same release build; it passed
+at both levels with these channel lines:
+
+.. code-block:: text
+
+   channel west, u_part0 and u_part1: 11.976 um (at most 12.000 um)
+   channel east, u_part2 and u_part3: 11.976 um (at most 12.000 um)
+
 Power and drop by workload
 --------------------------
 
