@@ -102,7 +102,9 @@ coupled the wires differently. Options of the router's extraction (``-max_res 50
 The flow now extracts each routed layout in a session of its own with the same extractor and settings
 (``flow/extract.tcl``, run through ``$(EXTRACT)``, see ``tools/README.rst``). The ECO rounds, the final report, the
 timing views, the hand-off SPEF and the own checks read that SPEF. On the same layout it reproduced sign-off's segment
-and coupling counts exactly.
+and coupling counts exactly. The own checks fail when a level's SPEF is missing or older than its database; on the
+part-04 layouts, which have none, ``make check-flat-timing`` printed ``FAIL check-flat-timing SS: extraction of pme_top:
+no .../pme_top/final.spef newer than .../pme_top/final.odb``.
 
 .. list-table:: Flow's final report against sign-off's timing group, worst of all modes
    :header-rows: 1
