@@ -17,7 +17,7 @@ PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
 ifndef LEVEL
-.PHONY: all ci signoff handoff power-sources $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
+.PHONY: all ci signoff handoff power-sources eco-sources $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
         early-part early-top clean-part clean-top FORCE
 
 all: place-part place-top
@@ -50,6 +50,18 @@ signoff: handoff
 	$(MAKE) --no-print-directory check-power || status=1; \
 	$(MAKE) --no-print-directory check-ir || status=1; \
 	exit $$status
+
+# release 1.1: the released RTL and bench with the patches of eco/ applied, in a copy
+ECO_BUILD := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+eco-sources: $(ECO_BUILD)/src/patched
+$(ECO_BUILD)/src/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
+	@rm -rf $(ECO_BUILD)/src && mkdir -p $(ECO_BUILD)/src
+	@cp -r rtl tb model $(ECO_BUILD)/src/
+	@cd $(ECO_BUILD)/src && for patch in $(abspath $(ECO_PATCHES)); do \
+		if [ -s $$patch ]; then patch -p1 -s --no-backup-if-mismatch < $$patch || exit 1; fi; \
+	done
+	@touch $@
 
 $(PART_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)

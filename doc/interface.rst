@@ -6,6 +6,9 @@ the end of each chunk as a 64-bit record. Tables are loaded and status is read t
 gives everything that is seen at the ports of ``pme_top`` and in its registers, and is the reference for the testbench and the
 reference model. Sizes and timing are derived in ``doc/plan.rst``.
 
+It describes revision 2 of the design (release 1.1). Revision 1 (release 1.0) differs only where a paragraph says so: in
+revision 1 ``WALKS_CUT`` ignores writes, and ``ID`` and ``IDCODE`` give version 1 (see Revisions at the end).
+
 Ports
 -----
 
@@ -310,7 +313,8 @@ has a side effect, because an access that meets a core reset may be carried out 
    * - 0x442
      - ``POSITION`` (read only): [15:0] next byte the head will step, [31:16] next byte to be written
    * - 0x443
-     - ``WALKS_CUT`` (read only): [15:0] walks ended by the cut rule, saturating
+     - ``WALKS_CUT``: [15:0] walks ended by the cut rule, saturating at 65,535. A write of any value sets it to 0
+       (revision 2; revision 1 ignores the write); a broadcast write at 0x0C43 clears the count of all 16 engines
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -320,7 +324,7 @@ has a side effect, because an access that meets a core reset may be carried out 
      - Contents
    * - 0x0000
      - ``ID``
-     - 0x504D_4501, read only
+     - 0x504D_4502, read only: [31:8] part 0x504D45, [7:0] revision (0x01 in revision 1)
    * - 0x0001
      - ``STATUS``
      - [0] ``tables_invalid``, [1] BIST done, [2] BIST failed; read only
@@ -360,6 +364,14 @@ Where requests meet
      - Held until the core leaves reset, then carried out.
    * - BIST and traffic
      - BIST holds the functional core in reset, so traffic stops as for a core reset, and the tables are lost.
+   * - ``WALKS_CUT`` write and the cut rule in the same cycle (revision 2)
+     - The count is cleared first and the walks of that cut are counted after it, so none is lost: the register then holds
+       their number. The write is acknowledged as any other.
+   * - ``WALKS_CUT`` write and an idle engine (revision 2)
+     - The write clears the count whether or not the engine is scanning; it needs no traffic and no clock of its own.
+   * - ``WALKS_CUT`` write and a core reset (revision 2)
+     - The reset clears the count in any case. A write that meets the reset is held and carried out after the reset ends,
+       as every register access is, and clears the walks cut since then; carried out twice, it clears them again.
    * - Chunk slots or window full
      - ``s_axis_tready`` stays low while the beat at the head of the input cannot be sent to its engine; beats of other
        engines wait behind it.
@@ -391,7 +403,7 @@ Resets
      - Everything else
      - ``tdo`` 0
 
-Each reset may be applied alone, at any time. After a core reset ``POSITION`` and ``ENGINE_STATUS`` read 0. At power-up
+Each reset may be applied alone, at any time. After a core reset ``POSITION``, ``ENGINE_STATUS`` and ``WALKS_CUT`` read 0. At power-up
 ``trst_n`` must be asserted with or before the release of ``rst_n``, because the TAP's BIST request holds the core in reset and
 has no value until the TAP is reset. ``tables_invalid`` has no reset and is unknown until the first table write or BIST run. A core reset abandons the chunks in flight: the first beat to each engine after
 it starts a chunk. No port accepts or offers a transfer while the logic behind it is in reset.
@@ -409,7 +421,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary sc
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x1504_D001 (version 1, part 0x504D, no manufacturer code)
+     - 32 bits, 0x2504_D001: [31:28] version 2 (1 in revision 1), [27:12] part 0x504D, [11:1] no manufacturer code, [0] 1
    * - ``MBIST_CTRL``
      - 1000
      - 1 bit: the BIST request; Capture-DR loads the request as it stands
@@ -424,3 +436,30 @@ Setting the BIST request to 1 holds the functional core in reset, sets ``tables_
 up r1 w0; down r0 w1; down r1 w0; up r0) over all 44 macros at the core clock. Done rises when every macro has finished, and
 failed is set if any read differed. The results stay until the next run or a core reset. The core stays in reset until the request is set back
 to 0. The core is in reset within 64 core cycles of the Update-DR that sets the request. A run takes about 2,600 core cycles. Test-Logic-Reset, reached through ``trst_n`` or through ``tms``, sets the request to 0. A run whose request falls early is abandoned, and the next request starts every march from its first element. During a run the core, ``SCRATCH`` included, is in reset and register accesses wait, so the run is followed through ``MBIST_STATUS``; the results can be read in ``STATUS`` once the request is 0.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``ID`` (0x0000)
+     - ``IDCODE``
+     - Differences
+   * - 1
+     - 1.0
+     - 0x504D_4501
+     - 0x1504_D001
+     - ``WALKS_CUT`` is read only: writes are acknowledged and ignored, and only a core reset clears the count.
+   * - 2
+     - 1.1
+     - 0x504D_4502
+     - 0x2504_D001
+     - A write to ``WALKS_CUT`` clears the engine's count; a broadcast write at 0x0C43 clears all 16.
+
+Software tells the revisions apart by ``ID[7:0]`` on the register port, or by ``IDCODE[31:28]`` through the TAP; both read
+the revision number. Software that clears ``WALKS_CUT`` reads ``ID`` first: on revision 1 the write is accepted and has no
+effect, so the count there is cleared only by a core reset, which also ends every flow in progress. Both revisions have the
+same ports, registers, timing and views except those listed in ``doc/integration.rst``.
