@@ -347,5 +347,9 @@ channels (11.976 um against 12 um, closure-01) are met. Three weaknesses stay li
      - every run
      - The kit gives its SRAMs a typical view only, so these figures are estimates.
 
-The closure-01 layouts are the working build of commit 7aa299e. The comparison of a build from a clean checkout with the
-working build, which gave the same GDS at commit bfc98c4, predates the closure changes and has not been repeated on them.
+The closure-01 layouts are the working build of commit 7aa299e. Run release-1.0 cloned commit 85af25a, which changes
+only run records and the picture of the routed top against 7aa299e, into an empty folder and built it with
+``make signoff SIGNOFF_FLAGS=--release``. The final GDS and DEF of both levels equal the working build's byte for byte,
+and so do the hand-off views, where the SPEF files differ only in their date line. Sign-off's figures of that run agree
+with those recorded from the working build (signoff-part-05, signoff-top-06), so the figures in these notes hold for the
+release.
