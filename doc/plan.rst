@@ -415,6 +415,11 @@ way, and back-pressure of up to that length cuts nothing.
 Clock: insertion delay at most 595 ps from the entry point, shared as at most 300 ps to a partition pin and at most 260 ps from
 the pin to a sink, with 35 ps in reserve. Skew at most 100 ps over all core-clock sinks of both levels, measured flat.
 
+The partition's 260 ps bounds the mean clock arrival at its registers, from which its port budgets are counted and which
+sign-off reports as its clock latency. The latest register arrives more than 260 ps after the pin (see the table), so the
+shares do not add up to the latest sink. The flat insertion from the top's entry point to every sink of both levels,
+against 560 ps, is the binding figure, and it includes that register.
+
 The tree stage sizes the clock gates before it builds the tree: a gate on the clock itself becomes ``ICGx4``, and a gate behind
 another gate ``ICGx2``. The tree uses ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` only. Each first-level gate, and each set of
 ungated registers on one driver, is a group, and a group whose sinks all arrive more than 50 ps before the latest sink takes
@@ -428,26 +433,31 @@ macro clock pins) meets the middle of the partitions' range, taken from the part
      - Budget
      - Measured
      - Run
-   * - A partition's mean clock arrival from its pin, SS
+   * - A partition's mean clock arrival from its pin, SS (sign-off's clock latency)
      - at most 260 ps
      - 252.5 ps
-     - signoff-part-05
+     - release-1.0
+   * - A partition's latest register from its pin, SS (``u_input.wr_q[2][4]``)
+     -
+     - 291.3 ps without derates (``make check-flat-timing``, partition alone, release-1.0), 305.2 ps in the flow's view
+       with the port driver and derates (closure-01)
+     - release-1.0, closure-01
    * - Insertion from the entry point, SS, flat (``make check-flat-timing``)
      - at most 560 ps (595 ps less the reserve)
      - 432.6 to 518.4 ps
-     - closure-01
+     - release-1.0
    * - Skew over every core-clock sink, SS
      - at most 100 ps
      - 85.8 ps
-     - closure-01
+     - release-1.0
    * - Insertion and skew, FF
      -
      - 287.2 to 356.9 ps, 69.7 ps
-     - closure-01
+     - release-1.0
    * - Flat setup WNS at SS, hold WNS at FF
      -
      - +34.9 ps, +7.2 ps
-     - closure-01
+     - release-1.0
 
 The latest sink, a partition register, is 76.6 ps inside the 595 ps limit and 41.6 ps inside the 560 ps that the reserve
 leaves.
