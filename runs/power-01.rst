@@ -232,3 +232,97 @@ The checks that the cell groups add up to the cells' power, and that every macro
 views, were not given a bad input. Only the busiest partition copy's drop is analysed in each window, and the map shows
 the top's own drop, with each partition drawn as a load at its pins. Dynamic drop and electromigration were not
 analysed. The whole sign-off run and check-flat-timing were not run.
+
+Against sign-off's power figures
+--------------------------------
+
+Sign-off reports 36.8 mW for ``pme_part`` and 209.3 mW for ``pme_top`` (``power_mw``), while ``make check-power`` gives
+193.0 mW at full load. All figures in this section come from release-1.0, whose layouts are those of closure-01, and
+sign-off's equal those recorded from signoff-part-05 and signoff-top-06. They were read from sign-off's report, its
+power check's script, log and table of instances, and the report of ``make check-power``. Neither check was run again.
+
+.. list-table:: Power figures of release-1.0 (mW, estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Tool
+     - Window
+     - Activity
+     - Corner
+     - Macros
+     - Value
+     - Run
+   * - Whole block at full load
+     - ``make check-power``
+     - full-rate window of the workload run, 9,363.8 to 15,343.5 ns (6,579 cycles)
+     - RTL trace of the window on registers, clock gates, macro outputs and inputs (4.9% of pins), the rest propagated
+     - SS
+     - the specification's figure for every macro in every cycle (142.80), the kit views' power left out
+     - 193.05
+     - release-1.0
+   * - One partition copy at full load
+     - ``make check-power``
+     - as above
+     - as above, from the copy's own RTL instance
+     - SS
+     - the specification's figures (21.70)
+     - 32.13 to 32.15
+     - release-1.0
+   * - ``pme_part``
+     - sign-off
+     - the whole workload run, 0 to 22,953.8 ns (25,251 cycles)
+     - simulation of the final netlist in the four partition places of the top's bench, every pin annotated
+     - SS
+     - the specification's figures (21.70) added to the kit views' Liberty power (10.80)
+     - 36.79
+     - release-1.0
+   * - ``pme_top``
+     - sign-off
+     - as above
+     - simulation of the top's final netlist, every pin annotated
+     - SS
+     - banks at the specification's figure (56.00) plus their Liberty power (1.81), and each partition at its own run's
+       36.79 mW, four times (147.15)
+     - 209.29
+     - release-1.0
+
+.. list-table:: The whole block's power by part (mW, estimates)
+   :header-rows: 1
+
+   * - Part
+     - ``make check-power``, full load
+     - Sign-off, ``pme_top``
+   * - Macros at the specification's figures
+     - 142.80
+     - 142.80
+   * - Macros' Liberty power from the kit views (internal and leakage)
+     - 0.00
+     - 45.02 (10.80 a partition, 1.81 the banks)
+   * - Standard cells with the clock tree
+     - 50.25 (41.76 partitions, 8.49 top)
+     - 21.47 (4.29 a partition, 4.33 top)
+   * - Total
+     - 193.05
+     - 209.29
+
+Both figures count every macro at the specification's figure in every cycle and the partition four times, so their
+142.80 mW agree. Sign-off's 16.2 mW more is the sum of two differences of opposite sign. Sign-off adds each macro's
+Liberty power to the specification's figure, 45.0 mW in all, which the own check leaves out at full load because it
+takes the specification's figure as the power of an enabled macro. The standard cells read 28.8 mW less in sign-off,
+because its window is the whole workload run. The full-rate window is only 5,979.7 ns of its 22,953.8 ns, and the rest
+is the reset and rule load before it, the idle and quarter-rate windows and the register reads at the end.
+
+The own check's three windows, weighted by their lengths, with the 11.4 us outside them taken at the idle window's cell
+power, give 4.38 mW for a partition's cells and 4.30 mW for the top's, against sign-off's 4.29 and 4.33 mW. A
+partition's clock tree (tree buffers and clock gates) comes to 2.43 mW that way, against sign-off's 2.52 mW for the same
+cells. Macros make 74.0% of the own full-load figure and 67.5% of a partition copy's, against 88.3% of sign-off's
+partition figure and 89.7% of its top figure (97.9% with the partitions counted as blocks). The parasitics play no part,
+because the SPEF that both read is the same file apart from its date line. Both analyses run at SS in the ``func`` mode
+with the tree propagated.
+
+Four points were not established. The cell power outside the own check's windows was not measured, so the weighted
+figures above are a consistency estimate, not a reconciliation. The effect of the activity source (an RTL trace on 4.9%
+of the pins against a netlist simulation of every pin) was not separated from that of the window. How sign-off combines
+the activity of the four partition places into the partition's single figure was not read. The specification does not
+say whether its macro figures already hold the power that the kit's typical-only views give, which decides whether
+sign-off's 45.0 mW are counted twice.
