@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone, and a second time, on the same terms, once
 the first fixes were in. Each row gives a failing case, its severity, the fix now in ``doc/plan.rst`` and ``doc/interface.rst``
 (or the reason for none), and the bench run or flow run that covers it. Rows 13 to 18 come from the second review, rows 19
-to 22 were found while the interface was settled, and rows 23 and 24 by bench probes of the RTL.
+to 22 were found while the interface was settled, rows 23 and 24 by bench probes of the RTL, and rows 27 to 30 are the
+hazards of the revision 2 change to ``WALKS_CUT``.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,34 @@ to 22 were found while the interface was settled, and rows 23 and 24 by bench pr
      - Minimum input delays of 60, 30 and 50 ps on the node, stream and table ports, below what the top delivers; the
        hold buffers for them stand at the top where a path needs them.
      - flat timing (``make check-flat-timing``) and the top's sign-off run, which times the partition's hold arcs
+   * - 27
+     - A write to ``WALKS_CUT`` reaches the engine in the cycle in which the cut rule fires, and the clear wipes the walks
+       of that cut, so software that clears and reads the count loses a cut it will never see again.
+     - medium
+     - The interface fixes the order (cleared first, the cut's walks counted after). The engine adds the pool's walks to
+       zero in place of the old count when both come in one cycle.
+     - bench ``test=tables,revision``: reads swept across a forced cut find the cycle in which the count changes, and unicast and
+       broadcast writes in that cycle, one before and one after it, must leave 4, 4 and 0
+   * - 28
+     - A write to ``WALKS_CUT`` of an idle engine finds the engine's clock gate closed, so the count keeps its old value
+       although the write is acknowledged.
+     - medium
+     - The clear opens the engine's clock gate for its cycle.
+     - bench ``test=tables,revision``: a write to each engine at idle, the first after 200 cycles in which no gated
+       macro clock ticked
+   * - 29
+     - The broadcast write at 0x0C43 clears one engine of each partition, or clears through a decode that also lets reads
+       or writes of other offsets clear.
+     - medium
+     - The clear is decoded from the write, the offset and the partition's write mask, which has every engine set for a
+       broadcast write.
+     - bench ``test=tables,revision``: broadcast clear of 16 different counts, reads twice, and writes of the other engine
+       registers and unused offsets, each followed by a read of all 16 counts
+   * - 30
+     - A write to ``WALKS_CUT`` meets a core reset, which leaves the engines' clocks stopped and the register bridge
+       holding the write, so the write is lost, hangs, or clears cuts made after it.
+     - low
+     - The interface holds the write until the reset ends and then carries it out, as every register access. The reset
+       clears the count in any case.
+     - bench ``test=tables,revision``: a write held in ``rst_n``, writes in the first register-port cycle after ``rst_n``,
+       ``reg_rst_n`` and ``trst_n``, each followed by forced cuts counted from 0
