@@ -20,11 +20,28 @@ SIM_LIMIT_NS = {"pme_part": 100000, "pme_top": 500000}
 TIME_LIMIT_S = 900
 
 
-# instruction codes and the IDCODE value from the specification's TAP table
-def spec_values(path):
+# IDCODE of each revision from the specification's Revisions table: revision, release, ID, IDCODE, differences
+def revision_idcodes(text):
+    section = re.search(r"^Revisions\n-+\n(.*?)(?=^\S[^\n]*\n[-=~]+\n|\Z)", text, re.M | re.S)
+    if not section:
+        return None, "no Revisions section"
+    header = re.search(r"^\s*\* - Revision\s*\n\s*- Release\s*\n\s*- ``ID``[^\n]*\n\s*- ``IDCODE``\s*\n", section[1], re.M)
+    if not header:
+        return None, "the Revisions table has no Revision, Release, ID and IDCODE columns in that order"
+    rows = re.findall(r"^\s*\* - (\d+)\s*\n\s*- [\d.]+\s*\n\s*- 0x[0-9A-Fa-f_]+\s*\n\s*- 0x([0-9A-Fa-f]{4}_?[0-9A-Fa-f]{4})\s*$",
+                      section[1], re.M)
+    if not rows:
+        return None, "no revision rows in the Revisions table"
+    return {int(revision): value.replace("_", "").lower() for revision, value in rows}, ""
+
+
+# instruction codes from the specification's TAP table, and the IDCODE value of the revision from its Revisions table;
+# the TAP table gives the current revision's IDCODE, which must be the newest revision's
+def spec_values(path, revision):
     if not path.is_file():
         return None, f"no specification {path}"
-    rows = re.findall(r"^\s*\* - ``(\w+)``\s*\n\s*- ([01]{4})\b[^\n]*\n\s*- ([^\n]*)$", path.read_text(), re.M)
+    text = path.read_text()
+    rows = re.findall(r"^\s*\* - ``(\w+)``\s*\n\s*- ([01]{4})\b[^\n]*\n\s*- ([^\n]*)$", text, re.M)
     codes = {name: (code, register) for name, code, register in rows}
     missing = [name for name in INSTRUCTIONS if name not in codes]
     if missing:
@@ -32,8 +49,17 @@ def spec_values(path):
     found = re.search(r"\b0x([0-9A-Fa-f]{4}_?[0-9A-Fa-f]{4})\b", codes["IDCODE"][1])
     if not found:
         return None, f"{path}: no 32-bit value in the IDCODE row '{codes['IDCODE'][1]}'"
+    idcodes, problem = revision_idcodes(text)
+    if idcodes is None:
+        return None, f"{path}: {problem}"
+    if revision not in idcodes:
+        return None, f"{path}: no revision {revision} in the Revisions table (it has {sorted(idcodes)})"
+    current = found[1].replace("_", "").lower()
+    if idcodes[max(idcodes)] != current:
+        return None, (f"{path}: the TAP table's IDCODE {current} is not revision {max(idcodes)}'s "
+                      f"{idcodes[max(idcodes)]} in the Revisions table")
     values = {name: codes[name][0] for name in INSTRUCTIONS}
-    values["IDCODE_VALUE"] = found[1].replace("_", "").lower()
+    values["IDCODE_VALUE"] = idcodes[revision]
     return values, ""
 
 
@@ -102,9 +128,11 @@ def main():
     parser.add_argument("--cell-models", required=True, type=pathlib.Path, help="folder of the kit's cell models")
     parser.add_argument("--macro-models", nargs="+", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--revision", type=int, default=2,
+                        help="the design revision of the netlists, whose IDCODE the Revisions table gives (default 2)")
     args = parser.parse_args()
 
-    values, problem = spec_values(args.spec)
+    values, problem = spec_values(args.spec, args.revision)
     if values is None:
         for level in ITEMS:
             print(f"FAIL check-test-netlist {level}: {problem}")
@@ -140,6 +168,8 @@ def main():
         log_path = out / "sim.log"
         status, log, seconds = simulate(command, log_path)
         source = " and ".join(str(path) for path in needed[level])
+        if level == "pme_top":
+            source += f", IDCODE {values['IDCODE_VALUE']} of revision {args.revision}"
         passed = judge(level, status, log, seconds, log_path, source) and passed
     sys.exit(0 if passed else 1)
 
