@@ -15,3 +15,5 @@ EQUIV = tools/eqcheck.sh
 LAYOUT_SCRIPT = $(LAYOUT_TOOL) -zz -r
 # the routed layout's parasitics come from the same extractor as sign-off's, in a session of its own
 export EXTRACT = $(EXTRACT_TOOL) -threads 1 -no_init -no_splash -exit
+# the solver that proves each net of the 1.1 patch equal to the layout's net that it reuses (CNF file, proof file)
+SAT = $(EQCHECK_TOOL) sat
