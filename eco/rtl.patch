@@ -12,7 +12,7 @@ diff -ru a/rtl/pme_csr.sv b/rtl/pme_csr.sv
    logic                active;
 diff -ru a/rtl/pme_head_engine.sv b/rtl/pme_head_engine.sv
 --- a/rtl/pme_head_engine.sv	2026-12-21 02:54:58.751246553 +0000
-+++ b/rtl/pme_head_engine.sv	2026-12-21 02:54:58.882608274 +0000
++++ b/rtl/pme_head_engine.sv	2026-12-21 03:55:42.927966955 +0000
 @@ -65,7 +65,8 @@
  
    output logic [6:0]       head_state,
@@ -23,15 +23,7 @@ diff -ru a/rtl/pme_head_engine.sv b/rtl/pme_head_engine.sv
  );
  
    // byte pipeline, one byte per cycle:
-@@ -246,6 +247,7 @@
-   logic [11:0]      stuck_count_q;
-   logic             cut_fire;
-   logic [15:0]      walks_cut_q;
-+  logic [15:0]      walks_cut_base;
-   logic [16:0]      walks_cut_sum;
-   logic [15:0]      low_q;
-   logic [8:0]       low_advance;
-@@ -261,7 +263,7 @@
+@@ -261,7 +262,7 @@
  
    pme_clock_gate u_cg (
      .clk(clk),
@@ -40,21 +32,22 @@ diff -ru a/rtl/pme_head_engine.sv b/rtl/pme_head_engine.sv
      .test_enable(scan_en),
      .gated_clk(gated_clk)
    );
-@@ -729,13 +731,18 @@
-     end
-   end
+@@ -731,11 +732,19 @@
  
--  assign walks_cut_sum = {1'b0, walks_cut_q} + {12'd0, pool_count};
+   assign walks_cut_sum = {1'b0, walks_cut_q} + {12'd0, pool_count};
+ 
 +  // a write to WALKS_CUT clears the count (revision 2). walks cut in the same cycle are counted after the clear, so
 +  // none is lost; the clear opens the engine's clock gate, since it may come while the engine is idle
-+  assign walks_cut_base = walks_cut_clear ? 16'd0 : walks_cut_q;
-+  assign walks_cut_sum = {1'b0, walks_cut_base} + {12'd0, pool_count};
- 
    always_ff @(posedge gated_clk) begin
      if (rst) begin
        walks_cut_q <= '0;
      end else if (cut_fire) begin
-       walks_cut_q <= walks_cut_sum[16] ? 16'hffff : walks_cut_sum[15:0];
+-      walks_cut_q <= walks_cut_sum[16] ? 16'hffff : walks_cut_sum[15:0];
++      if (walks_cut_clear) begin
++        walks_cut_q <= {11'd0, pool_count};
++      end else begin
++        walks_cut_q <= walks_cut_sum[16] ? 16'hffff : walks_cut_sum[15:0];
++      end
 +    end else if (walks_cut_clear) begin
 +      walks_cut_q <= '0;
      end
