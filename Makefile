@@ -17,7 +17,7 @@ PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
 ifndef LEVEL
-.PHONY: all ci signoff handoff power-sources eco-sources $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
+.PHONY: all ci signoff handoff power-sources eco-sources function-part function-top $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
         early-part early-top clean-part clean-top FORCE
 
 all: place-part place-top
@@ -63,6 +63,17 @@ $(ECO_BUILD)/src/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macr
 	done
 	@touch $@
 
+# each level's 1.1 layout comes from its routed 1.0 layout, and the top's links the 1.1 partition views. the proof
+# compares the 1.1 layout's netlist with the changed RTL
+ECO_RTL = $(addprefix $(ECO_BUILD)/src/,$(RTL_FILES))
+eco_level = $(MAKE) --no-print-directory LEVEL=$(1) BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/$(1) RTL_FILES="$(ECO_RTL)"
+function-part: eco-sources final-part
+	@$(call eco_level,pme_part) handoff
+	@$(call eco_level,pme_part) EQUIV_STAGE=function equivalence
+function-top: function-part final-top
+	@$(call eco_level,pme_top) handoff
+	@$(call eco_level,pme_top) EQUIV_STAGE=function equivalence
+
 $(PART_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)
 
@@ -97,7 +108,7 @@ SETTINGS ?= flow/$(LEVEL).mk
 include $(SETTINGS)
 
 .PHONY: synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check check-floorplan \
-        netlist-check equivalence early picture tcl FORCE
+        netlist-check equivalence early picture tcl function FORCE
 
 B := $(BUILD)/$(LEVEL)
 export RESULTS := $(abspath $(B))
@@ -192,10 +203,34 @@ $(B)/sums/eco: $(B)/route.odb FORCE
 $(B)/eco.odb: $(B)/sums/eco
 	$(call run,eco,$(POST_CTS) $(PNR) flow/eco.tcl)
 
-$(B)/sums/final: $(B)/eco.odb FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) flow/final.tcl flow/extract.tcl,FILL_% EXTRACT RCX_RULES $(STAGE_VARS))
+FINAL_FROM := $(if $(ECO_START),function,eco)
+FINAL_SCRIPT := $(if $(ECO_START),flow/function_final.tcl,flow/final.tcl)
+$(B)/sums/final: $(B)/$(FINAL_FROM).odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) $(FINAL_SCRIPT) flow/extract.tcl,FILL_% EXTRACT RCX_RULES $(STAGE_VARS))
 $(B)/final.odb: $(B)/sums/final
-	$(call run,final,$(POST_CTS) $(PNR) flow/final.tcl)
+	$(call run,final,$(POST_CTS) $(PNR) $(FINAL_SCRIPT))
+
+# release 1.1: the changed cones of the changed RTL's synthesis put into the routed 1.0 layout of ECO_START, placed
+# and routed with every start cell held, then repaired on the new cells alone. the final stage then fills the layout
+# and writes its reports as for 1.0
+function: $(B)/function.odb
+$(B)/sums/function_cones: $(B)/synth/synth.v $(ECO_START)/final.odb FORCE
+	$(call checksum,$^ $(ECO_START)/synth/synth.v $(ECO_START)/synth/registers.tsv $(B)/synth/registers.tsv \
+		flow/eco_cones.py scripts/layout_reader.py,FUNCTION_% SAT $(STAGE_VARS))
+$(B)/function/patch.tcl: $(B)/sums/function_cones
+	$(call run,function_cones,python3 flow/eco_cones.py --top $(DESIGN) --libs $(LIBS) $(MACRO_LIBS) \
+		--released $(ECO_START)/synth/synth.v --released-registers $(ECO_START)/synth/registers.tsv \
+		--changed $(B)/synth/synth.v --changed-registers $(B)/synth/registers.tsv --layout $(ECO_START)/final.v \
+		--inserted '$(SCAN_OUT_PORT)*' --prefix $(FUNCTION_PREFIX) --solver "$(SAT)" --out $(B)/function)
+$(B)/sums/function_patch: $(B)/function/patch.tcl FORCE
+	$(call checksum,$^ $(ECO_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl,ROUTE_CLOCK_LAYERS %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/function_patch.odb: $(B)/sums/function_patch
+	$(call run,function_patch,ECO_START=$(ECO_START) $(POST_CTS) $(PNR) flow/function_eco.tcl)
+$(B)/sums/function: $(B)/function_patch.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/function_timing.tcl flow/extract.tcl,ECO_% FUNCTION_% EXTRACT RCX_RULES \
+		ROUTE_CLOCK_LAYERS %_ROUTING_LAYER $(STAGE_VARS))
+$(B)/function.odb: $(B)/sums/function
+	$(call run,function_timing,$(POST_CTS) $(PNR) flow/function_timing.tcl)
 
 # the layout streamed with the kit's cells, and with the partitions' own streams at the top
 $(B)/sums/gds: $(B)/final.odb FORCE
@@ -231,8 +266,9 @@ ci-check: $(B)/$(CHECK_STAGE).odb
 check-floorplan: $(B)/place.odb
 	$(call run,check_floorplan,STAGE=place $(PNR) scripts/check_floorplan.tcl)
 
-netlist-check: $(B)/stitched.odb
-	$(call run,netlist_check,STAGE=stitched $(PNR) flow/netlist_for_check.tcl)
+EQUIV_STAGE ?= stitched
+netlist-check: $(B)/$(EQUIV_STAGE).odb
+	$(call run,netlist_check,STAGE=$(EQUIV_STAGE) $(PNR) flow/netlist_for_check.tcl)
 
 equivalence: netlist-check
 	$(call run,equivalence,$(EQUIV) $(B))

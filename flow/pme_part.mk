@@ -72,6 +72,9 @@ export PLACE_DENSITY := 0.62
 export PLACE_SEED := 1
 export PLACE_SETUP_MARGIN := 0
 
+# functional change on the routed layout (release 1.1): names of the cells and nets that it adds
+export FUNCTION_PREFIX := rev2
+
 # equivalence
 export EQ_CLOCKS := clk
 export EQ_BUDGET := 1800

@@ -145,6 +145,9 @@ export ECO_VT_SHARE := 26
 export ECO_VT_SLACK := 60
 export ECO_ROUNDS := 6
 
+# functional change on the routed layout (release 1.1): names of the cells and nets that it adds
+export FUNCTION_PREFIX := rev2
+
 # equivalence
 export EQ_CLOCKS := clk reg_clk tck
 export EQ_BUDGET := 1800

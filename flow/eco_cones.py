@@ -1,0 +1,1048 @@
+#!/usr/bin/env python3
+"""Functional patch for a routed layout.
+
+Compares the released and the changed synthesized netlists endpoint by endpoint (register data pins, clock gate
+enables, macro inputs and output ports, named by register), and writes the changed cones as router commands that
+put only the gates which the routed layout lacks into it, on the nets that it already has wherever one carries the
+same function.
+"""
+import argparse
+import fnmatch
+import gzip
+import itertools
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
+from layout_reader import read_verilog  # noqa: E402
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CLOCK_PINS = {"CLK"}
+SCAN_PINS = {"SE", "SI"}
+
+
+def fail(text):
+    sys.exit(f"eco_cones: {text}")
+
+
+# liberty
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as source:
+            text = source.read()
+        starts = [match for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text)]
+        for index, match in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            body = text[match.end():end]
+            pins = {}
+            for pin in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                chunk = body[pin.end():pin.end() + 600]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", chunk)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", chunk)
+                pins[pin[1]] = (direction[1] if direction else None, function[1] if function else None)
+            sequential = bool(re.search(r"\b(ff|latch|clock_gating_integrated_cell|statetable)\b", body))
+            # a macro's outputs have no function, so it counts as a register
+            sequential |= any(direction == "output" and function is None for direction, function in pins.values())
+            cells[match[1]] = {"pins": pins, "sequential": sequential}
+    return cells
+
+
+TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[01]|[!()*+&|^'])")
+
+
+def parse_function(text):
+    tokens = TOKEN.findall(text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def sum_term():
+        node = product()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, product())
+        return node
+
+    def product():
+        node = xor_term()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", ")", "^", "'")):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, xor_term())
+        return node
+
+    def xor_term():
+        node = unary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, unary())
+        return node
+
+    def unary():
+        if peek() == "!":
+            take()
+            return ("not", unary())
+        node = atom()
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def atom():
+        token = take()
+        if token == "(":
+            node = sum_term()
+            if take() != ")":
+                raise ValueError(text)
+            return node
+        if token in ("0", "1"):
+            return ("const", int(token))
+        return ("var", token)
+
+    tree = sum_term()
+    if position != len(tokens):
+        raise ValueError(text)
+    return tree
+
+
+def evaluate(tree, values):
+    kind = tree[0]
+    if kind == "var":
+        return values[tree[1]]
+    if kind == "const":
+        return tree[1]
+    if kind == "not":
+        return 1 - evaluate(tree[1], values)
+    left = evaluate(tree[1], values)
+    right = evaluate(tree[2], values)
+    return {"and": left & right, "or": left | right, "xor": left ^ right}[kind]
+
+
+def compile_function(tree, inputs):
+    def text(node):
+        kind = node[0]
+        if kind == "var":
+            return f"v[{inputs.index(node[1])}]"
+        if kind == "const":
+            return "m" if node[1] else "0"
+        if kind == "not":
+            return f"(m ^ {text(node[1])})"
+        operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+        return f"({text(node[1])} {operator} {text(node[2])})"
+    return eval(f"lambda v, m: {text(tree)}")
+
+
+class Gate:
+    """one combinational output of a library cell: its truth table, its input pins in order, and which of them may
+    be exchanged"""
+
+    def __init__(self, inputs, tree):
+        self.inputs = inputs
+        self.run = compile_function(tree, inputs)
+        table = 0
+        for row, bits in enumerate(itertools.product((0, 1), repeat=len(inputs))):
+            if evaluate(tree, dict(zip(inputs, bits))):
+                table |= 1 << row
+        self.table = table
+        self.kind = None
+        if len(inputs) == 1:
+            self.kind = {0b10: "buffer", 0b01: "inverter"}.get(table)
+        if len(inputs) == 0:
+            self.kind = "constant"
+        self.groups = self.symmetric_groups(tree)
+
+    def symmetric_groups(self, tree):
+        group = list(range(len(self.inputs)))
+        for first, second in itertools.combinations(range(len(self.inputs)), 2):
+            if group[second] != second:
+                continue
+            swapped = list(self.inputs)
+            swapped[first], swapped[second] = swapped[second], swapped[first]
+            same = all(
+                evaluate(tree, dict(zip(self.inputs, bits))) == evaluate(tree, dict(zip(swapped, bits)))
+                for bits in itertools.product((0, 1), repeat=len(self.inputs)))
+            if same:
+                group[second] = group[first]
+        return group
+
+
+class Library:
+    def __init__(self, paths):
+        self.cells = read_liberty(paths)
+        self.gates = {}
+
+    def cell(self, master):
+        if master not in self.cells:
+            fail(f"no library cell {master}")
+        return self.cells[master]
+
+    def gate(self, master, pin):
+        key = (master, pin)
+        if key not in self.gates:
+            cell = self.cell(master)
+            inputs = sorted(name for name, (direction, _) in cell["pins"].items() if direction == "input")
+            function = cell["pins"][pin][1]
+            if function is None:
+                fail(f"{master}/{pin} has no function")
+            self.gates[key] = Gate(inputs, parse_function(function))
+        return self.gates[key]
+
+    def outputs(self, master):
+        return [name for name, (direction, _) in self.cell(master)["pins"].items() if direction == "output"]
+
+    def inputs(self, master):
+        return [name for name, (direction, _) in self.cell(master)["pins"].items() if direction == "input"]
+
+
+# netlists
+
+def read_registers(path):
+    """instance name to register name, from the register record of synthesis"""
+    names = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) >= 3 and fields[1] == "kept":
+            names[fields[2]] = fields[0]
+    return names
+
+
+class Netlist:
+    def __init__(self, path, top, library, registers):
+        self.design = read_verilog(path, top)
+        self.library = library
+        self.masters = {name: master for name, master in self.design.masters.items() if not PHYSICAL.match(master)}
+        self.pins = {name: self.bits(self.design.pins.get(name, {})) for name in self.masters}
+        self.register_of = {}
+        self.driver = {}
+        self.loads = {}
+        self.inputs = set()
+        self.outputs = {}
+        for port, net in self.design.ports.items():
+            self.loads.setdefault(net, [])
+        for instance, master in self.masters.items():
+            known = master in library.cells
+            outputs = set(library.outputs(master)) if known else set()
+            for pin, net in self.pins[instance].items():
+                if not isinstance(net, str):
+                    continue
+                if pin.split("[")[0] in outputs:
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance, pin))
+            if known and library.cell(master)["sequential"] and not master.startswith("ICG"):
+                name = registers.get(instance)
+                if name is None:
+                    name = re.sub(r"\$.*$", "", instance)
+                self.register_of[instance] = name
+        self.directions = self.port_directions(path, top)
+        for port, net in self.design.ports.items():
+            if self.directions.get(port) == "input":
+                self.inputs.add(net)
+                self.driver.setdefault(net, ("port", port))
+            else:
+                self.outputs[port] = net
+
+    @staticmethod
+    def bits(pins):
+        """bus pins joined to a concatenation become one pin a bit, the first net on the highest bit"""
+        expanded = {}
+        for pin, net in pins.items():
+            if isinstance(net, list):
+                flat = []
+                stack = [net]
+                while stack:
+                    item = stack.pop(0)
+                    if isinstance(item, list):
+                        stack = item + stack
+                    else:
+                        flat.append(item)
+                for index, bit in enumerate(flat):
+                    expanded[f"{pin}[{len(flat) - 1 - index}]"] = bit
+            else:
+                expanded[pin] = net
+        return expanded
+
+    @staticmethod
+    def port_directions(path, top):
+        opener = gzip.open if str(path).endswith(".gz") else open
+        text = opener(path, "rt").read()
+        module = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule", text, re.S)
+        directions = {}
+        for match in re.finditer(r"\b(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([^;]+);", module[1]):
+            names = [name.strip() for name in match[5].split(",")]
+            for name in names:
+                if match[2]:
+                    high, low = int(match[3]), int(match[4])
+                    for index in range(min(low, high), max(low, high) + 1):
+                        directions[f"{name}[{index}]"] = match[1]
+                else:
+                    directions[name] = match[1]
+        return directions
+
+    def is_cell(self, instance):
+        return self.masters[instance] in self.library.cells
+
+    def is_clock_gate(self, instance):
+        return self.masters[instance].startswith("ICG")
+
+
+# endpoints
+
+def clock_sinks(netlist, instance):
+    """registers and macros that a clock gate clocks, through buffers, inverters and further gates"""
+    sinks = set()
+    seen = set()
+    nets = [netlist.pins[instance].get("GCLK")]
+    while nets:
+        net = nets.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for load, pin in netlist.loads.get(net, []):
+            master = netlist.masters[load]
+            if load in netlist.register_of:
+                sinks.add(netlist.register_of[load])
+            elif netlist.is_clock_gate(load):
+                sinks.add(("gate", load))
+                nets.append(netlist.pins[load].get("GCLK"))
+            elif netlist.is_cell(load) and not netlist.library.cell(master)["sequential"]:
+                for output in netlist.library.outputs(master):
+                    nets.append(netlist.pins[load].get(output))
+            else:
+                sinks.add(("macro", load))
+    named = set()
+    for sink in sinks:
+        if isinstance(sink, tuple) and sink[0] == "gate":
+            continue
+        named.add(sink if isinstance(sink, str) else f"{sink[1]}")
+    return frozenset(named)
+
+
+def clock_chain(netlist, instance, gate_names):
+    """the clock gates in front of a register, from the clock port down"""
+    chain = []
+    net = netlist.pins[instance].get("CLK")
+    for _ in range(256):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            break
+        source, pin = driver
+        if netlist.is_clock_gate(source):
+            chain.append(gate_names[source])
+            net = netlist.pins[source].get("CLK")
+        elif netlist.is_cell(source) and not netlist.library.cell(netlist.masters[source])["sequential"]:
+            inputs = netlist.library.inputs(netlist.masters[source])
+            if len(inputs) != 1:
+                break
+            net = netlist.pins[source].get(inputs[0])
+        else:
+            break
+    return tuple(reversed(chain))
+
+
+class Simulation:
+    """random values on registers, ports and macro outputs, shared by name between netlists"""
+
+    def __init__(self, bits, seed):
+        self.bits = bits
+        self.mask = (1 << bits) - 1
+        self.seed = seed
+        self.leaves = {}
+
+    def leaf(self, item):
+        if item not in self.leaves:
+            import random
+            generator = random.Random(f"{self.seed}:{item}")
+            value = generator.getrandbits(self.bits)
+            # a third of the leaves lean to 0 or 1, so that wide conditions are met now and then
+            lean = generator.random()
+            if lean < 0.17:
+                value &= generator.getrandbits(self.bits) & generator.getrandbits(self.bits)
+            elif lean < 0.34:
+                value |= generator.getrandbits(self.bits) | generator.getrandbits(self.bits)
+            self.leaves[item] = value
+        return self.leaves[item]
+
+    def run(self, netlist):
+        values = {}
+        mask = self.mask
+        library = netlist.library
+
+        def value(net):
+            if net in values:
+                return values[net]
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in values:
+                    stack.pop()
+                    continue
+                if current is None:
+                    values[current] = 0
+                    stack.pop()
+                    continue
+                if isinstance(current, str) and re.fullmatch(r"\d+'[bB][01]", current):
+                    values[current] = mask if current.endswith("1") else 0
+                    stack.pop()
+                    continue
+                driver = netlist.driver.get(current)
+                if driver is None:
+                    values[current] = self.leaf(("open", current))
+                    stack.pop()
+                    continue
+                instance, pin = driver
+                if instance == "port":
+                    values[current] = self.leaf(("port", pin))
+                    stack.pop()
+                    continue
+                master = netlist.masters[instance]
+                if not netlist.is_cell(instance) or library.cell(master)["sequential"]:
+                    if instance in netlist.register_of:
+                        stored = self.leaf(("register", netlist.register_of[instance]))
+                        values[current] = (mask ^ stored) if pin == "QN" else stored
+                    else:
+                        values[current] = self.leaf(("output", instance, pin))
+                    stack.pop()
+                    continue
+                gate = library.gate(master, pin)
+                nets = [netlist.pins[instance].get(name) for name in gate.inputs]
+                waiting = [item for item in nets if item not in values]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                stack.pop()
+                values[current] = gate.run([values[item] for item in nets], mask)
+            return values[net]
+
+        return value
+
+
+class Support:
+    """the registers, ports and macro outputs that a net reads, as a bit set"""
+
+    def __init__(self, netlist, index):
+        self.netlist = netlist
+        self.index = index
+        self.sets = {}
+
+    def leaf(self, item):
+        if item not in self.index:
+            self.index[item] = len(self.index)
+        return 1 << self.index[item]
+
+    def of(self, net):
+        netlist = self.netlist
+        library = netlist.library
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.sets:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if current is None or driver is None:
+                self.sets[current] = 0 if current is None or re.fullmatch(r"\d+'[bB][01]", str(current)) \
+                    else self.leaf(("open", current))
+                stack.pop()
+                continue
+            instance, pin = driver
+            if instance == "port":
+                self.sets[current] = self.leaf(("port", pin))
+                stack.pop()
+                continue
+            master = netlist.masters[instance]
+            if not netlist.is_cell(instance) or library.cell(master)["sequential"]:
+                if instance in netlist.register_of:
+                    self.sets[current] = self.leaf(("register", netlist.register_of[instance]))
+                else:
+                    self.sets[current] = self.leaf(("output", instance, pin))
+                stack.pop()
+                continue
+            nets = [netlist.pins[instance].get(name) for name in library.gate(master, pin).inputs]
+            waiting = [item for item in nets if item not in self.sets]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            total = 0
+            for item in nets:
+                total |= self.sets[item]
+            self.sets[current] = total
+        return self.sets[net]
+
+
+class Patterns(Simulation):
+    """the states that the solver found, one bit each; a leaf that a state leaves open is 0"""
+
+    def __init__(self, states):
+        super().__init__(max(len(states), 1), "states")
+        self.states = states
+
+    def leaf(self, item):
+        if item not in self.leaves:
+            value = 0
+            for index, state in enumerate(self.states):
+                if state.get(item):
+                    value |= 1 << index
+            self.leaves[item] = value
+        return self.leaves[item]
+
+
+COVERS = {}
+
+
+def cover(table, width):
+    """prime cubes that cover the rows where the table is 1, each a tuple of 1, 0 or None (free) an input; the
+    first input is the most significant bit of the row"""
+    if (table, width) in COVERS:
+        return COVERS[(table, width)]
+    rows = {row for row in range(1 << width) if (table >> row) & 1}
+    cubes = {tuple((row >> (width - 1 - index)) & 1 for index in range(width)) for row in rows}
+    primes = set()
+    while cubes:
+        merged = set()
+        used = set()
+        for cube in cubes:
+            for index, bit in enumerate(cube):
+                if bit is None:
+                    continue
+                other = cube[:index] + (1 - bit,) + cube[index + 1:]
+                if other in cubes:
+                    merged.add(cube[:index] + (None,) + cube[index + 1:])
+                    used.add(cube)
+                    used.add(other)
+        primes |= cubes - used
+        cubes = merged
+
+    def rows_of(cube):
+        found = [0]
+        for bit in cube:
+            found = [row * 2 + value for row in found for value in ((0, 1) if bit is None else (bit,))]
+        return set(found)
+
+    chosen = []
+    left = set(rows)
+    for cube in sorted(primes, key=lambda cube: -len(rows_of(cube))):
+        if rows_of(cube) & left:
+            chosen.append(cube)
+            left -= rows_of(cube)
+    COVERS[(table, width)] = chosen
+    return chosen
+
+
+class Formula:
+    """netlists as clauses over shared leaves, for the solver"""
+
+    def __init__(self, command, folder):
+        self.command = command
+        self.folder = folder
+        self.count = 0
+        self.clauses = []
+        self.leaf_of = {}
+        self.item_of = {}
+        self.net_of = {}
+        self.calls = 0
+        self.written = -1
+        self.text = ""
+
+    def new(self):
+        self.count += 1
+        return self.count
+
+    def leaf(self, item):
+        if item not in self.leaf_of:
+            self.leaf_of[item] = self.new()
+            self.item_of[self.leaf_of[item]] = item
+        return self.leaf_of[item]
+
+    def literal(self, tag, netlist, net):
+        key = (tag, net)
+        if key in self.net_of:
+            return self.net_of[key]
+        library = netlist.library
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.net_of:
+                stack.pop()
+                continue
+            if current is None:
+                self.net_of[(tag, current)] = self.constant(0)
+                stack.pop()
+                continue
+            if isinstance(current, str) and re.fullmatch(r"\d+'[bB][01]", current):
+                self.net_of[(tag, current)] = self.constant(int(current[-1]))
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                self.net_of[(tag, current)] = self.leaf(("open", current))
+                stack.pop()
+                continue
+            instance, pin = driver
+            if instance == "port":
+                self.net_of[(tag, current)] = self.leaf(("port", pin))
+                stack.pop()
+                continue
+            master = netlist.masters[instance]
+            if not netlist.is_cell(instance) or library.cell(master)["sequential"]:
+                if instance in netlist.register_of:
+                    stored = self.leaf(("register", netlist.register_of[instance]))
+                    self.net_of[(tag, current)] = -stored if pin == "QN" else stored
+                else:
+                    self.net_of[(tag, current)] = self.leaf(("output", instance, pin))
+                stack.pop()
+                continue
+            gate = library.gate(master, pin)
+            nets = [netlist.pins[instance].get(name) for name in gate.inputs]
+            waiting = [item for item in nets if (tag, item) not in self.net_of]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            inputs = [self.net_of[(tag, item)] for item in nets]
+            if gate.kind == "buffer":
+                self.net_of[(tag, current)] = inputs[0]
+                continue
+            if gate.kind == "inverter":
+                self.net_of[(tag, current)] = -inputs[0]
+                continue
+            output = self.new()
+            for value, cubes in ((1, cover(gate.table, len(inputs))),
+                                 (0, cover(gate.table ^ ((1 << (1 << len(inputs))) - 1), len(inputs)))):
+                for cube in cubes:
+                    clause = [-literal if bit else literal for literal, bit in zip(inputs, cube) if bit is not None]
+                    clause.append(output if value else -output)
+                    self.clauses.append(clause)
+            self.net_of[(tag, current)] = output
+        return self.net_of[key]
+
+    def constant(self, value):
+        if "constant" not in self.leaf_of:
+            self.leaf_of["constant"] = self.new()
+            self.clauses.append([self.leaf_of["constant"]])
+        return self.leaf_of["constant"] if value else -self.leaf_of["constant"]
+
+    def gate(self, kind, inputs):
+        output = self.new()
+        if kind == "and":
+            for literal in inputs:
+                self.clauses.append([-output, literal])
+            self.clauses.append([output] + [-literal for literal in inputs])
+        elif kind == "or":
+            for literal in inputs:
+                self.clauses.append([output, -literal])
+            self.clauses.append([-output] + list(inputs))
+        else:
+            first, second = inputs
+            self.clauses += [[-output, first, second], [-output, -first, -second], [output, -first, second],
+                             [output, first, -second]]
+        return output
+
+    def mux(self, select, high, low):
+        return self.gate("or", [self.gate("and", [select, high]), self.gate("and", [-select, low])])
+
+    def solve(self, extra, timeout=None):
+        """a state of the leaves that meets every clause and the extra ones, None if there is none, or "open" when
+        the solver has not decided within the time"""
+        import subprocess
+        self.calls += 1
+        path = self.folder / "formula.cnf"
+        if self.written != len(self.clauses):
+            self.text = "".join(" ".join(map(str, clause)) + " 0\n" for clause in self.clauses)
+            self.written = len(self.clauses)
+        with open(path, "w") as file:
+            file.write(f"p cnf {self.count} {len(self.clauses) + len(extra)}\n")
+            file.write(self.text)
+            for clause in extra:
+                file.write(" ".join(map(str, clause)) + " 0\n")
+        try:
+            result = subprocess.run(self.command.split() + [str(path), str(self.folder / "formula.proof")],
+                                    capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return "open"
+        if result.returncode == 20:
+            return None
+        if result.returncode != 10:
+            fail(f"the solver gave no answer (exit {result.returncode}): {result.stderr.strip()[:200]}")
+        values = set()
+        for line in result.stdout.splitlines():
+            if line.startswith("v "):
+                values.update(int(word) for word in line[2:].split())
+        return {item: int(variable in values) for variable, item in self.item_of.items()}
+
+
+def endpoints(netlist):
+    """endpoint name to (instance or port, pin, net), and each register's clock gates"""
+    found = {}
+    library = netlist.library
+    gate_names = {instance: ("gate", clock_sinks(netlist, instance)) for instance in netlist.masters
+                  if netlist.is_cell(instance) and netlist.is_clock_gate(instance)}
+    netlist.gate_names = gate_names
+    netlist.gate_of = {name: instance for instance, name in gate_names.items()}
+    netlist.chains = {}
+    for instance, master in netlist.masters.items():
+        pins = netlist.pins[instance]
+        if instance in netlist.register_of:
+            netlist.chains[netlist.register_of[instance]] = clock_chain(netlist, instance, gate_names)
+            for pin in library.inputs(master):
+                if pin in CLOCK_PINS or pin in SCAN_PINS:
+                    continue
+                found[("register", netlist.register_of[instance], pin)] = (instance, pin, pins.get(pin))
+        elif netlist.is_cell(instance) and netlist.is_clock_gate(instance):
+            found[gate_names[instance]] = (instance, "ENA", pins.get("ENA"))
+        elif not netlist.is_cell(instance) or (library.cell(master)["sequential"]):
+            for pin, net in pins.items():
+                if net in netlist.driver and netlist.driver[net] == (instance, pin):
+                    continue
+                if pin.lower() in ("clk", "ck", "clock") or pin.endswith("clk"):
+                    continue
+                found[("macro", instance, pin)] = (instance, pin, net)
+    for port, net in netlist.outputs.items():
+        found[("port", port)] = ("port", port, net)
+    return found
+
+
+def describe(name):
+    if name[0] == "register":
+        return f"{name[1]}/{name[2]}"
+    if name[0] == "gate":
+        registers = sorted(name[1])
+        return f"clock gate of {registers[0]} and {len(registers) - 1} more" if len(registers) > 1 else \
+            f"clock gate of {registers[0]}"
+    if name[0] == "macro":
+        return f"{name[1]}/{name[2]}"
+    return f"port {name[1]}"
+
+
+def tcl(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--released", required=True, help="synthesized netlist of the released RTL")
+    parser.add_argument("--released-registers", required=True)
+    parser.add_argument("--changed", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--changed-registers", required=True)
+    parser.add_argument("--layout", required=True, help="netlist of the routed layout")
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--seed", default="1")
+    parser.add_argument("--bits", type=int, default=1 << 16, help="random states simulated")
+    parser.add_argument("--inserted", nargs="*", default=[], help="ports that the flow rewires, such as scan outputs")
+    parser.add_argument("--solver", required=True, help="command of a SAT solver: CNF file, proof file; exit 10 or 20")
+    parser.add_argument("--batch", type=int, default=256, help="endpoints proved in one call of the solver")
+    parser.add_argument("--timeout", type=float, default=60, help="seconds for one call of the solver")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    library = Library(args.libs)
+    released = Netlist(args.released, args.top, library, read_registers(args.released_registers))
+    changed = Netlist(args.changed, args.top, library, read_registers(args.changed_registers))
+    layout = Netlist(args.layout, args.top, library, read_registers(args.released_registers))
+    before = endpoints(released)
+    after = endpoints(changed)
+    placed = endpoints(layout)
+    for found in (before, after, placed):
+        for name in [name for name in found if name[0] == "port" and any(fnmatch.fnmatchcase(name[1], pattern)
+                                                                          for pattern in args.inserted)]:
+            del found[name]
+    missing = sorted(describe(name) for name in set(before) ^ set(after) if name[0] != "gate")
+    if missing:
+        fail("endpoints that only one synthesized netlist has: " + ", ".join(missing[:20]))
+    regrouped_gates = sorted(describe(name) for name in set(before) ^ set(after) if name[0] == "gate")
+
+    # every netlist is run on the same random states of registers, ports and macro outputs. synthesis draws the
+    # cells anew after any change of the text, so endpoints are compared by value, and each register where its
+    # clock gates let it load
+    simulation = Simulation(args.bits, args.seed)
+    mask = simulation.mask
+    released_value = simulation.run(released)
+    changed_value = simulation.run(changed)
+    layout_value = simulation.run(layout)
+
+    def enable(netlist, value, chain, full):
+        total = full
+        for gate in chain:
+            total &= value(netlist.pins[netlist.gate_of[gate]].get("ENA"))
+        return total
+
+    compared = [name for name in sorted(after, key=describe) if not (name[0] == "gate" and name not in before)]
+    regrouped = [name for name in compared
+                 if name[0] == "register" and released.chains[name[1]] != changed.chains[name[1]]]
+
+    def judge(states, old_value, new_value):
+        """endpoints whose values differ on these states; a register counts where its clock gates let it load"""
+        full = states.mask
+        found = set()
+        for name in compared:
+            new = new_value(after[name][2])
+            if name[0] != "register":
+                if old_value(before[name][2]) != new:
+                    found.add(name)
+                continue
+            loads = enable(changed, new_value, changed.chains[name[1]], full)
+            if name in regrouped:
+                # the released gates, with the changed enables where the changed netlist has the same gate
+                total = full
+                for gate in released.chains[name[1]]:
+                    source, value = (changed, new_value) if gate in changed.gate_of else (released, old_value)
+                    total &= value(source.pins[source.gate_of[gate]].get("ENA"))
+                stored = states.leaf(("register", name[1]))
+                old_next = (total & old_value(before[name][2])) | ((full ^ total) & stored)
+                new_next = (loads & new) | ((full ^ loads) & stored)
+                if old_next != new_next:
+                    found.add(name)
+            elif (old_value(before[name][2]) ^ new) & loads:
+                found.add(name)
+        return found
+
+    differing = judge(simulation, released_value, changed_value)
+
+    # a change that only a rare state shows still changes what the endpoint reads: an endpoint whose registers,
+    # ports and macro outputs differ between the netlists counts as changed as well
+    leaf_index = {}
+    released_support = Support(released, leaf_index)
+    changed_support = Support(changed, leaf_index)
+    supported = set()
+    for name in compared:
+        if name in differing or name in regrouped:
+            continue
+        if released_support.of(before[name][2]) != changed_support.of(after[name][2]):
+            supported.add(name)
+    # every other endpoint is proved unchanged by the solver, a batch at a time. a state in which a batch differs is
+    # run on both netlists; a batch that is not settled in time is split, and an endpoint that is not settled alone
+    # counts as changed, so that its cone is built anew
+    import random
+    formula = Formula(args.solver, out)
+
+    def miter(name):
+        old = formula.literal("released", released, before[name][2])
+        new = formula.literal("changed", changed, after[name][2])
+        if name[0] != "register":
+            return formula.gate("xor", [old, new])
+        loads = [formula.literal("changed", changed, changed.pins[changed.gate_of[gate]].get("ENA"))
+                 for gate in changed.chains[name[1]]]
+        if name not in regrouped:
+            return formula.gate("and", [formula.gate("xor", [old, new])] + loads) if loads else \
+                formula.gate("xor", [old, new])
+        stored = formula.leaf(("register", name[1]))
+        total = []
+        for gate in released.chains[name[1]]:
+            source, tag = (changed, "changed") if gate in changed.gate_of else (released, "released")
+            total.append(formula.literal(tag, source, source.pins[source.gate_of[gate]].get("ENA")))
+        old_load = formula.gate("and", total) if total else formula.constant(1)
+        new_load = formula.gate("and", loads) if loads else formula.constant(1)
+        return formula.gate("xor", [formula.mux(old_load, old, stored), formula.mux(new_load, new, stored)])
+
+    undecided = []
+    counterexamples = 0
+
+    def settle(batch):
+        nonlocal counterexamples
+        while batch:
+            state = formula.solve([[miter(name) for name in batch]], timeout=args.timeout)
+            if state is None:
+                return
+            if state == "open":
+                if len(batch) == 1:
+                    undecided.append(batch[0])
+                    differing.add(batch[0])
+                    return
+                settle(batch[:len(batch) // 2])
+                settle(batch[len(batch) // 2:])
+                return
+            counterexamples += 1
+            generator = random.Random(f"{args.seed}:{counterexamples}")
+            states = [state] + [{item: (generator.getrandbits(1) if generator.random() < 0.1 else value)
+                                 for item, value in state.items()} for _ in range(255)]
+            found = Patterns(states)
+            more = judge(found, found.run(released), found.run(changed)) - differing
+            if not more & set(batch):
+                fail("a state from the solver shows no difference when it is run")
+            differing.update(more)
+            batch = [name for name in batch if name not in differing]
+
+    rest = [name for name in compared if name not in differing and name not in supported]
+    for start in range(0, len(rest), args.batch):
+        settle(rest[start:start + args.batch])
+
+    changed_regrouped = [describe(name) for name in regrouped if name in differing]
+    if changed_regrouped:
+        fail("registers with other clock gates and another next state: " + ", ".join(changed_regrouped[:20]))
+    regrouped = [name for name in regrouped if name not in differing]
+    absent = [describe(name) for name in differing | supported if name not in placed]
+    if absent:
+        fail("changed endpoints that the layout lacks: " + ", ".join(absent[:20]))
+
+    # released endpoints that the layout computes otherwise: none is expected, since repair keeps the function
+    unlike = [describe(name) for name, (_, _, net) in before.items()
+              if name in placed and name not in regrouped and name[0] != "gate"
+              and released_value(net) != layout_value(placed[name][2])]
+    if unlike:
+        fail("the layout computes these released endpoints otherwise: " + ", ".join(unlike[:20]))
+
+    # the layout's nets by value; of several, those whose driver is a gate come first, then buffers, then ports
+    by_value = {}
+    for net in list(layout.driver):
+        instance, pin = layout.driver[net]
+        if instance == "port":
+            rank = 3
+        elif instance in layout.register_of or library.cell(layout.masters[instance])["sequential"]:
+            rank = 0
+        else:
+            rank = 1 if library.gate(layout.masters[instance], pin).kind == "buffer" else 0
+        by_value.setdefault(layout_value(net), []).append((rank, net))
+    for value in by_value:
+        by_value[value].sort()
+
+    # new gates for each changed cone, on the layout's nets where one carries the same values
+    created = {}
+    cells = []
+    nets = []
+    connections = []
+    counter = itertools.count(1)
+
+    # a net that is rarely 0 or rarely 1 may agree with another on every state drawn and still differ, so such a
+    # net is built anew from its inputs
+    rare = args.bits >> 10
+    reuse_formula = Formula(args.solver, out)
+    proved = {}
+
+    def realize(net):
+        value = changed_value(net)
+        ones = value.bit_count()
+        # every net that carries the same values is a candidate, proved by the solver before it is used; of a
+        # rare value only the first few are tried
+        limit = 64 if min(ones, args.bits - ones) >= rare else 8
+        for _, candidate in by_value.get(value, [])[:limit]:
+            if (net, candidate) not in proved:
+                proved[(net, candidate)] = reuse_formula.solve([[reuse_formula.gate(
+                    "xor", [reuse_formula.literal("changed", changed, net),
+                            reuse_formula.literal("layout", layout, candidate)])]]) is None
+            if proved[(net, candidate)]:
+                return candidate
+        if net in created:
+            return created[net]
+        instance, pin = changed.driver.get(net, (None, None))
+        if instance is None or instance == "port" or instance in changed.register_of \
+                or library.cell(changed.masters[instance])["sequential"]:
+            inverse = mask ^ value
+            if inverse not in by_value:
+                fail(f"no net of the layout carries {net} of the changed netlist or its complement")
+            number = next(counter)
+            name = f"{args.prefix}_{number}"
+            output = f"{args.prefix}_net_{number}"
+            cells.append((name, "INVx1_ASAP7_75t_R"))
+            nets.append(output)
+            connections.append((name, "A", by_value[inverse][0][1]))
+            connections.append((name, "Y", output))
+            created[net] = output
+            return output
+        master = changed.masters[instance]
+        number = next(counter)
+        name = f"{args.prefix}_{number}"
+        cells.append((name, master))
+        for output_pin in library.outputs(master):
+            output_net = changed.pins[instance].get(output_pin)
+            if output_net is None:
+                continue
+            output = f"{args.prefix}_net_{number}" + ("" if output_pin == pin else f"_{output_pin}")
+            nets.append(output)
+            connections.append((name, output_pin, output))
+            created[output_net] = output
+        for input_pin in library.inputs(master):
+            connections.append((name, input_pin, realize(changed.pins[instance][input_pin])))
+        return created[net]
+
+    # an endpoint that only its inputs mark is changed only where the solver finds a state in which the layout's
+    # net differs from the changed function, where the endpoint loads
+    unchanged = []
+    for name in sorted(supported, key=describe):
+        new = reuse_formula.literal("changed", changed, after[name][2])
+        old = reuse_formula.literal("layout", layout, placed[name][2])
+        miter = reuse_formula.gate("xor", [new, old])
+        if name[0] == "register":
+            loads = [reuse_formula.literal("changed", changed, changed.pins[changed.gate_of[gate]].get("ENA"))
+                     for gate in changed.chains[name[1]]]
+            if loads:
+                miter = reuse_formula.gate("and", [miter] + loads)
+        if reuse_formula.solve([[miter]]) is None:
+            unchanged.append(name)
+        else:
+            differing.add(name)
+
+    # an endpoint whose new function the layout's own net already carries keeps that net
+    reconnect = []
+    for name in sorted(differing, key=describe):
+        if name[0] == "register" and layout.chains.get(name[1]) != changed.chains[name[1]]:
+            fail(f"{describe(name)} changed, and its clock gates in the layout differ from the changed netlist's")
+        instance, pin, net = placed[name]
+        source = realize(after[name][2])
+        if source != net:
+            reconnect.append((name, instance, pin, net, source))
+
+    with open(out / "patch.tcl", "w") as script:
+        script.write(f"# generated by flow/eco_cones.py from {args.changed} against {args.layout}\n")
+        for name, master in cells:
+            script.write(f"eco_cell {tcl(name)} {master}\n")
+        for net in nets:
+            script.write(f"eco_net {tcl(net)}\n")
+        for name, pin, net in connections:
+            script.write(f"eco_connect {tcl(name)} {pin} {tcl(net)}\n")
+        for endpoint, instance, pin, old, source in reconnect:
+            if instance == "port":
+                script.write(f"eco_port {tcl(pin)} {tcl(source)}\n")
+            else:
+                script.write(f"eco_reconnect {tcl(instance)} {pin} {tcl(source)}\n")
+
+    with open(out / "cones.txt", "w") as report:
+        report.write("# generated by flow/eco_cones.py\n")
+        report.write(f"random states {args.bits}\n")
+        report.write(f"endpoints compared {len(after)}\n")
+        report.write(f"endpoints proved unchanged by the solver in batches of {args.batch}, "
+                     f"{len(rest) - len(set(rest) & differing)} of {len(rest)}\n")
+        report.write(f"states from the solver {counterexamples}\n")
+        report.write(f"endpoints the solver did not settle in {args.timeout:.0f} s, taken as changed {len(undecided)}\n")
+        for name in undecided:
+            report.write(f"not settled: {describe(name)}\n")
+        report.write(f"endpoints whose inputs differ, proved unchanged by the solver {len(unchanged)}\n")
+        report.write(f"endpoints that differ on random states or by the solver {len(differing)}\n")
+        report.write(f"endpoints changed {len(reconnect)}\n")
+        report.write(f"reused nets proved by the solver {sum(proved.values())} of {len(proved)}\n")
+        report.write(f"cells added {len(cells)}\n")
+        report.write(f"nets added {len(nets)}\n")
+        counts = {}
+        for _, master in cells:
+            counts[master] = counts.get(master, 0) + 1
+        for master in sorted(counts):
+            report.write(f"cell {master} {counts[master]}\n")
+        for endpoint, instance, pin, old, source in reconnect:
+            report.write(f"endpoint {describe(endpoint)} at {instance}/{pin} from {old} to {source}\n")
+        report.write(f"registers under other clock gates with the same next state {len(regrouped)}\n")
+        for name in regrouped_gates:
+            report.write(f"clock gate of one synthesis only: {name}\n")
+        for name in regrouped:
+            report.write(f"same next state under other clock gates: {describe(name)}\n")
+    print(f"eco_cones: {len(after)} endpoints compared, {len(reconnect)} changed, {len(cells)} cells and "
+          f"{len(nets)} nets to add, {len(regrouped)} registers under other clock gates with the same next state")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,91 @@
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design $results/function_patch.odb
+set block [ord::get_db_block]
+
+# only the patch may change: every start cell is held, so repair sizes and buffers the new cells and their nets
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(FUNCTION_PREFIX)_* [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+
+proc function_round {round} {
+    global block reports
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(ROUTE_CLOCK_LAYERS)
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] \
+                && ![string match $::env(FUNCTION_PREFIX)_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        incr changed
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "function: timing round $round, $changed cells changed, [dict size $nets] nets routed again"
+    global_route -end_incremental -congestion_report_file $reports/function_congestion.rpt
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    detailed_route -output_drc $reports/function_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    if {[check_antennas -report_file $reports/function_antenna.rpt] > 0} {
+        repair_antennas -jumper_only
+        detailed_route -output_drc $reports/function_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    }
+    return [dict keys $nets]
+}
+
+# rounds while the extracted layout misses a margin
+set rerouted {}
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    read_routed_parasitics function_round
+    report_stage function_round$round
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts "function: round $round starts at setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+    if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} break
+    lappend rerouted {*}[function_round $round]
+}
+set file [open $results/function/timing_rerouted.txt w]
+puts $file [join [lsort -unique $rerouted] \n]
+close $file
+
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+save_stage function
