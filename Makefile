@@ -10,6 +10,7 @@ export FLOW_DIR := flow
 export THREADS
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
+ECO_BUILD := $(BUILD)/eco
 
 LEVEL_STAGES := synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check \
                 netlist-check picture
@@ -17,7 +18,7 @@ PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
 ifndef LEVEL
-.PHONY: all ci signoff handoff power-sources eco-sources function-part function-top $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
+.PHONY: all ci signoff handoff power-sources eco-sources function-part function-top frozen-except $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
         early-part early-top clean-part clean-top FORCE
 
 all: place-part place-top
@@ -33,26 +34,50 @@ power-sources: floorplan-top
 
 # both levels to GDS and their hand-off views, each level's whole sign-off run, then the project's own target checks on
 # the final netlists and layouts. every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release
-# applies the release bars
-FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.def \
-	CHECK_GATING_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v \
-	CHECK_SCAN_NETLIST_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v)
+# applies the release bars. release 1.1 (the default) builds the 1.0 layouts, applies both functional ECOs and signs
+# off the 1.1 layouts; RELEASE=1.0 builds and signs off the 1.0 layouts alone
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_BUILD := $(BUILD)
+RELEASE_CONFIGS := signoff/pme_part.toml signoff/pme_top.toml
+RELEASE_HANDOFF := handoff-part handoff-top
+RELEASE_CHECKS := CHECK_RTL=rtl CHECK_REVISION=1 CHECK_DESIGN=designs/pme_top.json
+RELEASE_FROZEN :=
+else ifeq ($(RELEASE),1.1)
+RELEASE_BUILD := $(ECO_BUILD)
+RELEASE_CONFIGS := signoff/pme_part_eco.toml signoff/pme_top_eco.toml
+RELEASE_HANDOFF := function-top
+RELEASE_CHECKS := CHECK_RTL=$(ECO_BUILD)/src/rtl CHECK_REVISION=2 CHECK_DESIGN=designs/pme_top_eco.json
+RELEASE_FROZEN := pme_part pme_top
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.def \
+	CHECK_GATING_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v \
+	CHECK_SCAN_NETLIST_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v \
+	CHECK_SCAN_CHAINS_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/scan_chains.tsv \
+	CHECK_TEST_NETLIST_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v) \
+	CHECK_PART_VIEWS=$(RELEASE_BUILD)/pme_part/abstract CHECK_OUT=$(RELEASE_BUILD)/checks $(RELEASE_CHECKS)
 lower = $(subst PART,part,$(subst TOP,top,$(1)))
 SIGNOFF_FLAGS ?=
-signoff: handoff
+signoff: $(RELEASE_HANDOFF)
 	@status=0; \
 	scripts/power_sources.py --check || status=1; \
-	signoff run signoff/pme_part.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pme_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	for level in $(RELEASE_FROZEN); do \
+		scripts/frozen_except.py --check --removed $(ECO_BUILD)/$$level/function/removed.txt \
+			--config signoff/$${level}_eco.toml || status=1; \
+	done; \
+	for config in $(RELEASE_CONFIGS); do \
+		signoff run $$config $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-test-netlist || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing || status=1; \
-	$(MAKE) --no-print-directory check-power || status=1; \
-	$(MAKE) --no-print-directory check-ir || status=1; \
+	$(MAKE) --no-print-directory check-test-netlist $(FINAL_CHECKS) || status=1; \
+	for check in check-flat-timing check-power check-ir; do \
+		$(MAKE) --no-print-directory $$check $(FINAL_CHECKS) CHECK_BUILD=$(RELEASE_BUILD) || status=1; \
+	done; \
 	exit $$status
 
 # release 1.1: the released RTL and bench with the patches of eco/ applied, in a copy
-ECO_BUILD := $(BUILD)/eco
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 eco-sources: $(ECO_BUILD)/src/patched
 $(ECO_BUILD)/src/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
@@ -82,8 +107,14 @@ $(TOP_TARGETS): abstract-part gds-part
 
 check-floorplan: check-floorplan-part check-floorplan-top
 
-# the views handed to chip integration, for the top and for the partition inside it
-handoff: handoff-part handoff-top
+# the cells that each functional ECO removed, into the except list of its sign-off configuration
+frozen-except: function-top
+	@for level in pme_part pme_top; do \
+		scripts/frozen_except.py --removed $(ECO_BUILD)/$$level/function/removed.txt --config signoff/$${level}_eco.toml; \
+	done
+
+# the views handed to chip integration, for the top and for the partition inside it, of the release that RELEASE names
+handoff: $(RELEASE_HANDOFF)
 
 check-floorplan-part:
 	@$(MAKE) --no-print-directory LEVEL=pme_part check-floorplan
@@ -224,7 +255,9 @@ $(B)/function/patch.tcl: $(B)/sums/function_cones
 		--inserted '$(SCAN_OUT_PORT)*' --prefix $(FUNCTION_PREFIX) --solver "$(SAT)" --out $(B)/function)
 $(B)/sums/function_patch: $(B)/function/patch.tcl FORCE
 	$(call checksum,$^ $(ECO_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl,ROUTE_CLOCK_LAYERS %_ROUTING_LAYER $(STAGE_VARS))
+# the scan chains and the bump array are the released layout's
 $(B)/function_patch.odb: $(B)/sums/function_patch
+	@cp $(wildcard $(ECO_START)/scan_chains.tsv $(ECO_START)/bumps.tsv) $(B)/
 	$(call run,function_patch,ECO_START=$(ECO_START) $(POST_CTS) $(PNR) flow/function_eco.tcl)
 $(B)/sums/function: $(B)/function_patch.odb FORCE
 	$(call checksum,$^ $(STAGE_SCRIPTS) flow/function_timing.tcl flow/extract.tcl,ECO_% FUNCTION_% EXTRACT RCX_RULES \
@@ -309,6 +342,9 @@ CHECK_SCAN_CHAINS_PART ?= $(BUILD)/pme_part/scan_chains.tsv
 CHECK_SCAN_CHAINS_TOP ?= $(BUILD)/pme_top/scan_chains.tsv
 CHECK_RTL ?= rtl
 CHECK_OUT ?= $(BUILD)/checks
+CHECK_BUILD ?= $(BUILD)
+CHECK_REVISION ?= 1
+CHECK_DESIGN ?= designs/pme_top.json
 
 check-targets:
 	@status=0; \
@@ -354,7 +390,7 @@ CHECK_TEST_SPEC ?= doc/interface.rst
 
 check-test-netlist:
 	@scripts/check_test_netlist.py --part-netlist $(CHECK_TEST_NETLIST_PART) --top-netlist $(CHECK_TEST_NETLIST_TOP) \
-		--spec $(CHECK_TEST_SPEC) --cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v \
+		--spec $(CHECK_TEST_SPEC) --revision $(CHECK_REVISION) --cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v \
 		--out $(CHECK_OUT)/test_netlist
 endif
 
@@ -371,7 +407,7 @@ CHECK_PART_VIEWS ?= $(BUILD)/pme_part/abstract
 CHECK_TIMING_LIMITS ?=
 check_flat_timing = scripts/check_flat_timing.py --corner $(1) --pnr "$(CHECK_PNR)" --libs $(LIBS_$(1)) \
 	--tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --macros $(CHECK_MACROS) \
-	--kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) --build $(BUILD) \
+	--kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) --build $(CHECK_BUILD) \
 	--part-lib $(CHECK_PART_VIEWS)/pme_part_$(2).lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
 	--out $(CHECK_OUT)/flat/$(1) $(CHECK_TIMING_LIMITS)
 
@@ -383,8 +419,8 @@ check-flat-timing:
 
 CHECK_POWER_LIMITS ?=
 check-power:
-	@scripts/check_power.py --pnr "$(CHECK_PNR)" --libs $(LIBS_SS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
-		--kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) --build $(BUILD) \
+	@scripts/check_power.py --design $(CHECK_DESIGN) --pnr "$(CHECK_PNR)" --libs $(LIBS_SS) --tech-lef $(TECH_LEF) \
+		--cell-lefs $(CELL_LEFS) --kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) --build $(CHECK_BUILD) \
 		--part-lib $(CHECK_PART_VIEWS)/pme_part_ss.lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
 		--spef-dir $(CHECK_OUT)/flat --out $(CHECK_OUT)/power --threads $(CHECK_THREADS) $(CHECK_POWER_LIMITS)
 
@@ -395,7 +431,7 @@ CHECK_FEED_WIDTH := $(shell sed -n 's/^export PDN_M9_WIDTH := //p' flow/pme_top.
 check-ir:
 	@scripts/check_ir.py --pnr "$(CHECK_PNR)" --libs $(LIBS_SS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
 		--macros $(CHECK_MACROS) --kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) \
-		--layer-resistance "$(CHECK_LAYER_RESISTANCE)" --feed-width $(CHECK_FEED_WIDTH) --build $(BUILD) \
+		--layer-resistance "$(CHECK_LAYER_RESISTANCE)" --feed-width $(CHECK_FEED_WIDTH) --build $(CHECK_BUILD) \
 		--part-lib $(CHECK_PART_VIEWS)/pme_part_ss.lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
 		--power $(CHECK_OUT)/power --spef-dir $(CHECK_OUT)/flat --out $(CHECK_OUT)/ir $(CHECK_IR_LIMITS)
 endif

@@ -745,6 +745,7 @@ def main():
     parser.add_argument("--bits", type=int, default=1 << 16, help="random states simulated")
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that the flow rewires, such as scan outputs")
     parser.add_argument("--solver", required=True, help="command of a SAT solver: CNF file, proof file; exit 10 or 20")
+    parser.add_argument("--tries", type=int, default=40, help="terms that the solver tries for one endpoint")
     parser.add_argument("--batch", type=int, default=256, help="endpoints proved in one call of the solver")
     parser.add_argument("--timeout", type=float, default=60, help="seconds for one call of the solver")
     parser.add_argument("--out", required=True)
@@ -988,15 +989,142 @@ def main():
         else:
             differing.add(name)
 
-    # an endpoint whose new function the layout's own net already carries keeps that net
+    # a changed function is first sought as the endpoint's old net joined with one net of the changed cone by an
+    # AND or an OR gate, such as a wider clock gate enable, so that the old cone stays and only the new term is
+    # built. of the terms that the solver proves, the one with the smallest cone is taken
+    joins = {"or": ("OR2x2_ASAP7_75t_R", lambda old, term: old | term),
+             "and": ("AND2x2_ASAP7_75t_R", lambda old, term: old & term)}
+    misses = []
+    small_terms = []
+
+    def cone_size(net, limit=400):
+        seen = set()
+        stack = [net]
+        while stack and len(seen) < limit:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            instance, pin = changed.driver.get(current, (None, None))
+            if instance in (None, "port") or instance in changed.register_of \
+                    or library.cell(changed.masters[instance])["sequential"]:
+                continue
+            stack.extend(changed.pins[instance].get(item) for item in library.gate(changed.masters[instance], pin).inputs)
+        return len(seen)
+
+    def join(name, old_net):
+        new_net = after[name][2]
+        chain = changed.chains[name[1]] if name[0] == "register" else ()
+        if not small_terms:
+            sizes = {net: cone_size(net, 60) for net in changed.driver if changed.driver[net][0] != "port"}
+            small_terms.extend(sorted((net for net in sizes if sizes[net] < 60), key=lambda net: (sizes[net], net)))
+        terms = small_terms
+        tried = 0
+        order = ["or", "and"] if name[0] == "gate" else ["and", "or"]
+        for kind in order:
+            master, operation = joins[kind]
+            for inverted in (False, True):
+                for term in terms:
+                    passed = True
+                    for states, old_value, new_value in [(simulation, layout_value, changed_value)] + misses:
+                        loads = enable(changed, new_value, chain, states.mask)
+                        value = new_value(term)
+                        if inverted:
+                            value ^= states.mask
+                        if (operation(old_value(old_net), value) ^ new_value(new_net)) & loads:
+                            passed = False
+                            break
+                    if not passed:
+                        continue
+                    tried += 1
+                    if tried > args.tries:
+                        return None
+                    literal = reuse_formula.literal("changed", changed, term)
+                    old = reuse_formula.literal("layout", layout, old_net)
+                    combined = reuse_formula.gate(kind, [old, -literal if inverted else literal])
+                    miter = reuse_formula.gate("xor", [combined, reuse_formula.literal("changed", changed, new_net)])
+                    loads = [reuse_formula.literal("changed", changed, changed.pins[changed.gate_of[gate]].get("ENA"))
+                             for gate in chain]
+                    state = reuse_formula.solve([[reuse_formula.gate("and", [miter] + loads) if loads else miter]])
+                    if state is None:
+                        return kind, master, term, inverted
+                    found = Patterns([state])
+                    misses.append((found, found.run(layout), found.run(changed)))
+        return None
+
+    def invert(source):
+        number = next(counter)
+        cell = f"{args.prefix}_{number}"
+        output = f"{args.prefix}_net_{number}"
+        cells.append((cell, "INVx1_ASAP7_75t_R"))
+        nets.append(output)
+        connections.extend([(cell, "A", source), (cell, "Y", output)])
+        return output
+
     reconnect = []
+    joined = []
+    shared = {}
     for name in sorted(differing, key=describe):
         if name[0] == "register" and layout.chains.get(name[1]) != changed.chains[name[1]]:
             fail(f"{describe(name)} changed, and its clock gates in the layout differ from the changed netlist's")
         instance, pin, net = placed[name]
-        source = realize(after[name][2])
+        found = join(name, net) if name[0] in ("gate", "register") else None
+        if found and (net, found) in shared:
+            source = shared[(net, found)]
+            joined.append(f"{describe(name)}: the same gate as another endpoint on {net}")
+        elif found:
+            kind, master, term, inverted = found
+            source = realize(term)
+            if inverted:
+                source = invert(source)
+            number = next(counter)
+            cell = f"{args.prefix}_{number}"
+            output = f"{args.prefix}_net_{number}"
+            cells.append((cell, master))
+            nets.append(output)
+            connections += [(cell, "A", net), (cell, "B", source), (cell, "Y", output)]
+            joined.append(f"{describe(name)}: {kind} with {term}{' inverted' if inverted else ''}")
+            shared[(net, found)] = output
+            source = output
+        else:
+            source = realize(after[name][2])
         if source != net:
             reconnect.append((name, instance, pin, net, source))
+
+    # the gates that the patch leaves without a load, as the layout stage removes them, and the nets that it touches
+    loads = {net: set(items) for net, items in layout.loads.items()}
+    for name, pin, net in connections:
+        if net in layout.driver or net in layout.loads:
+            loads.setdefault(net, set()).add((name, pin))
+    waiting = []
+    touched = set(nets)
+    touched.update(net for _, _, net in connections)
+    for endpoint, instance, pin, old, source in reconnect:
+        touched.add(old)
+        if instance != "port":
+            loads.get(old, set()).discard((instance, pin))
+        waiting.append(old)
+    outputs = set(layout.outputs.values())
+    dead = []
+    while waiting:
+        net = waiting.pop()
+        if loads.get(net) or net in outputs:
+            continue
+        instance, pin = layout.driver.get(net, ("port", None))
+        if instance == "port" or instance in dead or instance in layout.register_of \
+                or library.cell(layout.masters[instance])["sequential"] \
+                or re.match(r"(DFF|SDF|ICG|DHL|DLL|TIE)", layout.masters[instance]):
+            continue
+        if any(loads.get(layout.pins[instance].get(output)) for output in library.outputs(layout.masters[instance])):
+            continue
+        dead.append(instance)
+        for item in layout.pins[instance].values():
+            touched.add(item)
+        for input_pin in library.inputs(layout.masters[instance]):
+            item = layout.pins[instance].get(input_pin)
+            loads.get(item, set()).discard((instance, input_pin))
+            waiting.append(item)
+    touched.discard(None)
 
     with open(out / "patch.tcl", "w") as script:
         script.write(f"# generated by flow/eco_cones.py from {args.changed} against {args.layout}\n")
@@ -1027,6 +1155,8 @@ def main():
         report.write(f"endpoints changed {len(reconnect)}\n")
         report.write(f"reused nets proved by the solver {sum(proved.values())} of {len(proved)}\n")
         report.write(f"cells added {len(cells)}\n")
+        report.write(f"cells left without a load {len(dead)}\n")
+        report.write(f"nets touched {len(touched)}\n")
         report.write(f"nets added {len(nets)}\n")
         counts = {}
         for _, master in cells:
@@ -1035,6 +1165,8 @@ def main():
             report.write(f"cell {master} {counts[master]}\n")
         for endpoint, instance, pin, old, source in reconnect:
             report.write(f"endpoint {describe(endpoint)} at {instance}/{pin} from {old} to {source}\n")
+        for line in joined:
+            report.write(f"joined with the old net: {line}\n")
         report.write(f"registers under other clock gates with the same next state {len(regrouped)}\n")
         for name in regrouped_gates:
             report.write(f"clock gate of one synthesis only: {name}\n")

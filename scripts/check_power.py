@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--rc-tcl", required=True, type=pathlib.Path)
     parser.add_argument("--rcx-rules", required=True, type=pathlib.Path)
     parser.add_argument("--build", default=pathlib.Path("build"), type=pathlib.Path)
+    parser.add_argument("--design", default=ROOT / "designs" / "pme_top.json", type=pathlib.Path,
+                        help="the top's design file, whose RTL and bench give the activity")
     parser.add_argument("--part-lib", required=True, type=pathlib.Path, help="the partition's SS view")
     parser.add_argument("--part-lef", required=True, type=pathlib.Path)
     parser.add_argument("--spef-dir", required=True, type=pathlib.Path, help="where each level's SPEF is kept")
@@ -66,7 +68,7 @@ def main():
             fail(f"no [power.macro_mw] in {path}: {error}")
     macros = sorted(macro_mw)
 
-    design = json.loads((ROOT / "designs" / "pme_top.json").read_text())
+    design = json.loads(args.design.read_text())
     sources = [ROOT / "tb" / "macros" / f"{macro}.v" for macro in macros]
     sources += [ROOT / "tests" / "unit" / "ICGx1_ASAP7_75t_R.sv"]
     sources += [ROOT / name for name in design["files"] + design["bench"]["files"]]
