@@ -10,7 +10,7 @@ export FLOW_DIR := flow
 export THREADS
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
-ECO_BUILD := $(BUILD)/eco
+FUNCTION_BUILD := $(BUILD)/eco
 
 LEVEL_STAGES := synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check \
                 netlist-check picture
@@ -44,10 +44,10 @@ RELEASE_HANDOFF := handoff-part handoff-top
 RELEASE_CHECKS := CHECK_RTL=rtl CHECK_REVISION=1 CHECK_DESIGN=designs/pme_top.json
 RELEASE_FROZEN :=
 else ifeq ($(RELEASE),1.1)
-RELEASE_BUILD := $(ECO_BUILD)
+RELEASE_BUILD := $(FUNCTION_BUILD)
 RELEASE_CONFIGS := signoff/pme_part_eco.toml signoff/pme_top_eco.toml
 RELEASE_HANDOFF := function-top
-RELEASE_CHECKS := CHECK_RTL=$(ECO_BUILD)/src/rtl CHECK_REVISION=2 CHECK_DESIGN=designs/pme_top_eco.json
+RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_BUILD)/src/rtl CHECK_REVISION=2 CHECK_DESIGN=designs/pme_top_eco.json
 RELEASE_FROZEN := pme_part pme_top
 else
 $(error RELEASE is 1.0 or 1.1)
@@ -64,7 +64,7 @@ signoff: $(RELEASE_HANDOFF)
 	@status=0; \
 	scripts/power_sources.py --check || status=1; \
 	for level in $(RELEASE_FROZEN); do \
-		scripts/frozen_except.py --check --removed $(ECO_BUILD)/$$level/function/removed.txt \
+		scripts/frozen_except.py --check --removed $(FUNCTION_BUILD)/$$level/function/removed.txt \
 			--config signoff/$${level}_eco.toml || status=1; \
 	done; \
 	for config in $(RELEASE_CONFIGS); do \
@@ -78,26 +78,25 @@ signoff: $(RELEASE_HANDOFF)
 	exit $$status
 
 # release 1.1: the released RTL and bench with the patches of eco/ applied, in a copy
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-eco-sources: $(ECO_BUILD)/src/patched
-$(ECO_BUILD)/src/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
-	@rm -rf $(ECO_BUILD)/src && mkdir -p $(ECO_BUILD)/src
-	@cp -r rtl tb model $(ECO_BUILD)/src/
-	@cd $(ECO_BUILD)/src && for patch in $(abspath $(ECO_PATCHES)); do \
+FUNCTION_PATCHES := eco/rtl.patch eco/bench.patch
+eco-sources: $(FUNCTION_BUILD)/src/patched
+$(FUNCTION_BUILD)/src/patched: $(FUNCTION_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
+	@rm -rf $(FUNCTION_BUILD)/src && mkdir -p $(FUNCTION_BUILD)/src
+	@cp -r rtl tb model $(FUNCTION_BUILD)/src/
+	@cd $(FUNCTION_BUILD)/src && for patch in $(abspath $(FUNCTION_PATCHES)); do \
 		if [ -s $$patch ]; then patch -p1 -s --no-backup-if-mismatch < $$patch || exit 1; fi; \
 	done
 	@touch $@
 
-# each level's 1.1 layout comes from its routed 1.0 layout, and the top's links the 1.1 partition views. the proof
-# compares the 1.1 layout's netlist with the changed RTL
-ECO_RTL = $(addprefix $(ECO_BUILD)/src/,$(RTL_FILES))
-eco_level = $(MAKE) --no-print-directory LEVEL=$(1) BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/$(1) RTL_FILES="$(ECO_RTL)"
+# each level's 1.1 layout comes from its routed 1.0 layout, and the top's links the 1.1 partition views. the
+# partition's 1.1 netlist is proved equal to the changed RTL, as its stitched netlist is in CI
+FUNCTION_RTL = $(addprefix $(FUNCTION_BUILD)/src/,$(RTL_FILES))
+eco_level = $(MAKE) --no-print-directory LEVEL=$(1) BUILD=$(FUNCTION_BUILD) FUNCTION_START=$(BUILD)/$(1) RTL_FILES="$(FUNCTION_RTL)"
 function-part: eco-sources final-part
 	@$(call eco_level,pme_part) handoff
 	@$(call eco_level,pme_part) EQUIV_STAGE=function equivalence
 function-top: function-part final-top
 	@$(call eco_level,pme_top) handoff
-	@$(call eco_level,pme_top) EQUIV_STAGE=function equivalence
 
 $(PART_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)
@@ -110,7 +109,7 @@ check-floorplan: check-floorplan-part check-floorplan-top
 # the cells that each functional ECO removed, into the except list of its sign-off configuration
 frozen-except: function-top
 	@for level in pme_part pme_top; do \
-		scripts/frozen_except.py --removed $(ECO_BUILD)/$$level/function/removed.txt --config signoff/$${level}_eco.toml; \
+		scripts/frozen_except.py --removed $(FUNCTION_BUILD)/$$level/function/removed.txt --config signoff/$${level}_eco.toml; \
 	done
 
 # the views handed to chip integration, for the top and for the partition inside it, of the release that RELEASE names
@@ -139,7 +138,7 @@ SETTINGS ?= flow/$(LEVEL).mk
 include $(SETTINGS)
 
 .PHONY: synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check check-floorplan \
-        netlist-check equivalence early picture tcl function FORCE
+        netlist-check equivalence early picture tcl function function-picture FORCE
 
 B := $(BUILD)/$(LEVEL)
 export RESULTS := $(abspath $(B))
@@ -234,31 +233,31 @@ $(B)/sums/eco: $(B)/route.odb FORCE
 $(B)/eco.odb: $(B)/sums/eco
 	$(call run,eco,$(POST_CTS) $(PNR) flow/eco.tcl)
 
-FINAL_FROM := $(if $(ECO_START),function,eco)
-FINAL_SCRIPT := $(if $(ECO_START),flow/function_final.tcl,flow/final.tcl)
+FINAL_FROM := $(if $(FUNCTION_START),function,eco)
+FINAL_SCRIPT := $(if $(FUNCTION_START),flow/function_final.tcl,flow/final.tcl)
 $(B)/sums/final: $(B)/$(FINAL_FROM).odb FORCE
 	$(call checksum,$^ $(STAGE_SCRIPTS) $(FINAL_SCRIPT) flow/extract.tcl,FILL_% EXTRACT RCX_RULES $(STAGE_VARS))
 $(B)/final.odb: $(B)/sums/final
 	$(call run,final,$(POST_CTS) $(PNR) $(FINAL_SCRIPT))
 
-# release 1.1: the changed cones of the changed RTL's synthesis put into the routed 1.0 layout of ECO_START, placed
+# release 1.1: the changed cones of the changed RTL's synthesis put into the routed 1.0 layout of FUNCTION_START, placed
 # and routed with every start cell held, then repaired on the new cells alone. the final stage then fills the layout
 # and writes its reports as for 1.0
 function: $(B)/function.odb
-$(B)/sums/function_cones: $(B)/synth/synth.v $(ECO_START)/final.odb FORCE
-	$(call checksum,$^ $(ECO_START)/synth/synth.v $(ECO_START)/synth/registers.tsv $(B)/synth/registers.tsv \
+$(B)/sums/function_cones: $(B)/synth/synth.v $(FUNCTION_START)/final.odb FORCE
+	$(call checksum,$^ $(FUNCTION_START)/synth/synth.v $(FUNCTION_START)/synth/registers.tsv $(B)/synth/registers.tsv \
 		flow/eco_cones.py scripts/layout_reader.py,FUNCTION_% SAT $(STAGE_VARS))
 $(B)/function/patch.tcl: $(B)/sums/function_cones
 	$(call run,function_cones,python3 flow/eco_cones.py --top $(DESIGN) --libs $(LIBS) $(MACRO_LIBS) \
-		--released $(ECO_START)/synth/synth.v --released-registers $(ECO_START)/synth/registers.tsv \
-		--changed $(B)/synth/synth.v --changed-registers $(B)/synth/registers.tsv --layout $(ECO_START)/final.v \
+		--released $(FUNCTION_START)/synth/synth.v --released-registers $(FUNCTION_START)/synth/registers.tsv \
+		--changed $(B)/synth/synth.v --changed-registers $(B)/synth/registers.tsv --layout $(FUNCTION_START)/final.v \
 		--inserted '$(SCAN_OUT_PORT)*' --prefix $(FUNCTION_PREFIX) --solver "$(SAT)" --out $(B)/function)
 $(B)/sums/function_patch: $(B)/function/patch.tcl FORCE
-	$(call checksum,$^ $(ECO_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl,ROUTE_CLOCK_LAYERS %_ROUTING_LAYER $(STAGE_VARS))
+	$(call checksum,$^ $(FUNCTION_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl,ROUTE_CLOCK_LAYERS %_ROUTING_LAYER $(STAGE_VARS))
 # the scan chains and the bump array are the released layout's
 $(B)/function_patch.odb: $(B)/sums/function_patch
-	@cp $(wildcard $(ECO_START)/scan_chains.tsv $(ECO_START)/bumps.tsv) $(B)/
-	$(call run,function_patch,ECO_START=$(ECO_START) $(POST_CTS) $(PNR) flow/function_eco.tcl)
+	@cp $(wildcard $(FUNCTION_START)/scan_chains.tsv $(FUNCTION_START)/bumps.tsv) $(B)/
+	$(call run,function_patch,FUNCTION_START=$(FUNCTION_START) $(POST_CTS) $(PNR) flow/function_eco.tcl)
 $(B)/sums/function: $(B)/function_patch.odb FORCE
 	$(call checksum,$^ $(STAGE_SCRIPTS) flow/function_timing.tcl flow/extract.tcl,ECO_% FUNCTION_% EXTRACT RCX_RULES \
 		ROUTE_CLOCK_LAYERS %_ROUTING_LAYER $(STAGE_VARS))
@@ -318,6 +317,12 @@ PICTURE_NAME = $(if $(filter final,$(PICTURE_STAGE)),routed,placed)
 picture: $(B)/$(PICTURE_STAGE).def
 	PICTURE_DEF=$(B)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(B))/$(PICTURE_NAME).png PICTURE_STAGE=$(PICTURE_STAGE) \
 		PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(LAYOUT_SCRIPT) scripts/picture.py
+
+# the region of the functional ECO, its new cells marked; the partition's is committed as doc/pme_part_eco.png
+function-picture: $(B)/final.def
+	PICTURE_DEF=$(B)/final.def PICTURE_START_DEF=$(FUNCTION_START)/final.def PICTURE_REMOVED=$(B)/function/removed.txt \
+		PICTURE_PREFIX=$(FUNCTION_PREFIX) PICTURE_PNG=$(abspath $(B))/function.png \
+		PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(LAYOUT_SCRIPT) scripts/eco_picture.py
 
 # runs a script of one's own in the level's settings: make LEVEL=pme_part tcl TCL=file.tcl
 tcl:

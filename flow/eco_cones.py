@@ -816,8 +816,8 @@ def main():
 
     differing = judge(simulation, released_value, changed_value)
 
-    # a change that only a rare state shows still changes what the endpoint reads: an endpoint whose registers,
-    # ports and macro outputs differ between the netlists counts as changed as well
+    # endpoints whose registers, ports and macro outputs differ between the netlists are counted for the record; the
+    # solver decides them with the rest
     leaf_index = {}
     released_support = Support(released, leaf_index)
     changed_support = Support(changed, leaf_index)
@@ -880,7 +880,7 @@ def main():
             differing.update(more)
             batch = [name for name in batch if name not in differing]
 
-    rest = [name for name in compared if name not in differing and name not in supported]
+    rest = [name for name in compared if name not in differing]
     for start in range(0, len(rest), args.batch):
         settle(rest[start:start + args.batch])
 
@@ -974,26 +974,14 @@ def main():
 
     # an endpoint that only its inputs mark is changed only where the solver finds a state in which the layout's
     # net differs from the changed function, where the endpoint loads
-    unchanged = []
-    for name in sorted(supported, key=describe):
-        new = reuse_formula.literal("changed", changed, after[name][2])
-        old = reuse_formula.literal("layout", layout, placed[name][2])
-        miter = reuse_formula.gate("xor", [new, old])
-        if name[0] == "register":
-            loads = [reuse_formula.literal("changed", changed, changed.pins[changed.gate_of[gate]].get("ENA"))
-                     for gate in changed.chains[name[1]]]
-            if loads:
-                miter = reuse_formula.gate("and", [miter] + loads)
-        if reuse_formula.solve([[miter]]) is None:
-            unchanged.append(name)
-        else:
-            differing.add(name)
+    unchanged = [name for name in supported if name not in differing]
 
     # a changed function is first sought as the endpoint's old net joined with one net of the changed cone by an
     # AND or an OR gate, such as a wider clock gate enable, so that the old cone stays and only the new term is
-    # built. of the terms that the solver proves, the one with the smallest cone is taken
-    joins = {"or": ("OR2x2_ASAP7_75t_R", lambda old, term: old | term),
-             "and": ("AND2x2_ASAP7_75t_R", lambda old, term: old & term)}
+    # built. of the terms that the solver proves, the one with the smallest cone is taken. the joining gate is a
+    # strong low-threshold one, since a clock gate's enable has the least time of any path
+    joins = {"or": ("OR2x4_ASAP7_75t_SL", lambda old, term: old | term),
+             "and": ("AND2x4_ASAP7_75t_SL", lambda old, term: old & term)}
     misses = []
     small_terms = []
 
@@ -1068,7 +1056,7 @@ def main():
         if name[0] == "register" and layout.chains.get(name[1]) != changed.chains[name[1]]:
             fail(f"{describe(name)} changed, and its clock gates in the layout differ from the changed netlist's")
         instance, pin, net = placed[name]
-        found = join(name, net) if name[0] in ("gate", "register") else None
+        found = join(name, net) if name[0] == "gate" else None
         if found and (net, found) in shared:
             source = shared[(net, found)]
             joined.append(f"{describe(name)}: the same gate as another endpoint on {net}")

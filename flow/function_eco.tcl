@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design $::env(ECO_START)/final.odb
+load_design $::env(FUNCTION_START)/final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set patch $results/function

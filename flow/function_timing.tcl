@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
 }
 
-proc function_round {round} {
+proc function_round {round setup hold} {
     global block reports
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -20,9 +20,14 @@ proc function_round {round} {
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(ROUTE_CLOCK_LAYERS)
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    # each repair runs only on a miss, since the hold repair also pads endpoints that meet their margin narrowly
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    }
+    if {$hold < $::env(ECO_HOLD_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] \
@@ -79,7 +84,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts "function: round $round starts at setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
     if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} break
-    lappend rerouted {*}[function_round $round]
+    lappend rerouted {*}[function_round $round $setup $hold]
 }
 set file [open $results/function/timing_rerouted.txt w]
 puts $file [join [lsort -unique $rerouted] \n]

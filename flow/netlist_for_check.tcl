@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 # the scan outputs are new logic that the RTL ties low, so the proof leaves them out on both sides
 foreach bterm [$block getBTerms] {
     if {[string first "$::env(SCAN_OUT_PORT)\[" [$bterm getName]] == 0} {
+        [$bterm getNet] setDoNotTouch 0
         odb::dbBTerm_destroy $bterm
     }
 }
