@@ -47,7 +47,8 @@ else ifeq ($(RELEASE),1.1)
 RELEASE_BUILD := $(FUNCTION_BUILD)
 RELEASE_CONFIGS := signoff/pme_part_eco.toml signoff/pme_top_eco.toml
 RELEASE_HANDOFF := function-top
-RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_BUILD)/src/rtl CHECK_REVISION=2 CHECK_DESIGN=designs/pme_top_eco.json
+RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_BUILD)/src/rtl CHECK_REVISION=2 CHECK_DESIGN=designs/pme_top_eco.json \
+	CHECK_BENCH=$(FUNCTION_BUILD)/src
 RELEASE_FROZEN := pme_part pme_top
 else
 $(error RELEASE is 1.0 or 1.1)
@@ -350,6 +351,7 @@ CHECK_OUT ?= $(BUILD)/checks
 CHECK_BUILD ?= $(BUILD)
 CHECK_REVISION ?= 1
 CHECK_DESIGN ?= designs/pme_top.json
+CHECK_BENCH ?= .
 
 check-targets:
 	@status=0; \
@@ -371,7 +373,7 @@ check-gating:
 	exit $$status
 
 check-reset4:
-	@CHECK_OUT=$(CHECK_OUT)/reset4 KIT_DIR=$(KIT_DIR) scripts/check_reset4.sh $(CHECK_RTL)
+	@CHECK_OUT=$(CHECK_OUT)/reset4 KIT_DIR=$(KIT_DIR) CHECK_REVISION=$(CHECK_REVISION) scripts/check_reset4.sh $(CHECK_RTL)
 
 check-scan:
 	@status=0; \
@@ -395,7 +397,7 @@ CHECK_TEST_SPEC ?= doc/interface.rst
 
 check-test-netlist:
 	@scripts/check_test_netlist.py --part-netlist $(CHECK_TEST_NETLIST_PART) --top-netlist $(CHECK_TEST_NETLIST_TOP) \
-		--spec $(CHECK_TEST_SPEC) --revision $(CHECK_REVISION) --cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v \
+		--spec $(CHECK_TEST_SPEC) --revision $(CHECK_REVISION) --bench $(CHECK_BENCH) --cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v \
 		--out $(CHECK_OUT)/test_netlist
 endif
 

@@ -262,8 +262,10 @@ The longest chain holds 1,076 flops, so a full load takes 1,076 shift cycles, 10
 Views
 -----
 
-``make handoff`` builds the hand-off views of both levels from a clean checkout into ``build/pme_top/handoff`` and
-``build/pme_part/handoff``. The partition's folder holds the same ten files, named ``pme_part*``. Its stream is already placed
+``make handoff`` builds the hand-off views of both levels of release 1.1 from a clean checkout into
+``build/eco/pme_top/handoff`` and ``build/eco/pme_part/handoff``; with ``RELEASE=1.0`` it builds those of release 1.0 into
+``build/pme_top/handoff`` and ``build/pme_part/handoff``. The partition's folder holds the same ten files, named
+``pme_part*``. Its stream is already placed
 four times inside ``pme_top.gds``, and its other views serve timing and extraction through the hierarchy.
 
 .. list-table::
@@ -318,6 +320,45 @@ minimum delays.
 These budgets took about 1,700 hold buffers out of each partition (closure-01). A change at the top must not let these
 inputs change sooner after the partition's clock edge. Flat timing checks these crossings with the rest (worst hold
 +7.2 ps at FF, closure-01).
+
+Releases
+--------
+
+Release 1.1 (design revision 2) adds the clearing write to ``WALKS_CUT`` and moves ``ID`` and ``IDCODE`` to version 2
+(interface specification, Revisions). It reached the block as a functional ECO on the routed layouts of release 1.0, so
+the outlines, pins, placement and clock trees of both levels are those of 1.0. The ECO put 166 cells into each partition
+and 11 into the top, and removed 107 and 57 cells of the released cones that nothing read any longer (run eco-1.1).
+
+.. list-table:: Views of release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - View
+     - Partition
+     - Top
+   * - LEF
+     - unchanged, byte for byte
+     - unchanged, byte for byte
+   * - SDC of each mode
+     - unchanged, byte for byte
+     - unchanged, byte for byte
+   * - GDS, netlist, SPEF
+     - changed by the ECO's cells and the nets routed again
+     - changed by the ECO's cells and routes, and by the partition's 1.1 stream in each of its four places
+   * - Timing models (SS, TT, FF)
+     - changed: arcs through the engines' count and clock gate logic, and every value that the new parasitics move
+     - changed: the top's own paths and the partitions' 1.1 models inside
+   * - Pins, pin order, outline, bumps, power straps
+     - unchanged
+     - unchanged
+
+A chip that integrated release 1.0 takes the 1.1 GDS, netlists, SPEF and timing models; its floorplan, pin assignment
+and constraints stay. Software tells the revisions apart by ``ID[7:0]`` or ``IDCODE[31:28]``.
+
+The ECO left these open. Its cells sit in free sites beside the cells they serve and are not spread for
+congestion, and the partition's worst setup path now ends at an engine's clock gate enable, which the ECO widened
+with one OR gate (+5.2 ps in the flow's view, against +35.0 ps in release 1.0; sign-off's figures are in run
+eco-1.1). The top's read data register for ``ID`` and the TAP's data register bits 29 and 28 took new gates of their
+own; the rest of the top is untouched.
 
 Estimates and open items
 ------------------------

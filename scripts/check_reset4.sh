@@ -26,7 +26,7 @@ mkdir -p "$out"
 # the kit's model gives the clock gate its latch, unknown until the clock first falls
 command=(tools/sim4.sh --timescale 1ns/1ps -nospecify -Itests/checks --top pme_reset_tb
          -v "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" tb/macros/*.v "${sources[@]}" tests/checks/pme_reset_tb.sv
-         +order=tap_first)
+         +order=tap_first +revision=${CHECK_REVISION:-1})
 echo "${command[*]}" > "$out/sim.cmd"
 timeout 600 "${command[@]}" > "$out/sim.log" 2>&1
 status=$?
@@ -42,4 +42,4 @@ if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ -z "$samples" ]; the
 fi
 grep '^NOTE' "$out/sim.log" | sed 's/^/  /'
 echo "PASS check-reset4 pme_top: outputs known after trst_n, reg_rst_n and rst_n, after each again alone and in" \
-     "traffic ($samples; $records records right and known) from $rtl_dir"
+     "traffic ($samples; $records records right and known) from $rtl_dir, revision ${CHECK_REVISION:-1}"

@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--revision", type=int, default=2,
                         help="the design revision of the netlists, whose IDCODE the Revisions table gives (default 2)")
+    parser.add_argument("--bench", type=pathlib.Path, default=ROOT,
+                        help="folder whose model/ and tb/ stand in for the repository's, such as the patched copy")
     args = parser.parse_args()
 
     values, problem = spec_values(args.spec, args.revision)
@@ -159,7 +161,7 @@ def main():
         if level == "pme_top":
             command += ["-D", "TEST_NETLIST_TOP"]
         command += [str(path) for path in args.macro_models + needed[level]]
-        command += [str(ROOT / name) for name in BENCH_FILES]
+        command += [str((args.bench if name.startswith(("model/", "tb/")) else ROOT) / name) for name in BENCH_FILES]
         command += [f"+limit_ns={SIM_LIMIT_NS[level]}"]
         if level == "pme_top":
             command += [f"+idcode={values['IDCODE_VALUE']}", f"+ir_idcode={values['IDCODE']}",

@@ -2,8 +2,16 @@
 
 module pme_reset_tb;
 
-  localparam logic [31:0] ID_VALUE = 32'h504D_4501;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1504_D001;
+  // the revision under test (+revision=N) sets the ID and IDCODE that the registers must give
+  int revision = 1;
+  logic [31:0] ID_VALUE;
+  logic [31:0] IDCODE_VALUE;
+
+  initial begin
+    void'($value$plusargs("revision=%d", revision));
+    ID_VALUE = {24'h504D45, 8'(revision)};
+    IDCODE_VALUE = {4'(revision), 28'h504_D001};
+  end
 
   logic         clk;
   logic         reg_clk;
