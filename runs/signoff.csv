@@ -19,6 +19,26 @@ pme_part,setup_slack_ns,0.035163
 pme_part,synth_cells,37458
 pme_part,timed_endpoints,56360
 pme_part,wire_length_um,387372
+pme_part_eco,bench_cycles,25252
+pme_part_eco,bench_full_end_ns,15343.5
+pme_part_eco,bench_full_start_ns,9363.8
+pme_part_eco,bench_idle_end_ns,17161.5
+pme_part_eco,bench_idle_start_ns,15343.5
+pme_part_eco,bench_quarter_end_ns,20913.8
+pme_part_eco,bench_quarter_start_ns,17161.5
+pme_part_eco,bench_stream_bytes_per_cycle,16
+pme_part_eco,cell_area_um2,6904.83
+pme_part_eco,core_area_um2,23828.2
+pme_part_eco,die_area_um2,24503.7
+pme_part_eco,excepted_endpoints,0
+pme_part_eco,exceptions,3
+pme_part_eco,hold_slack_ns,0.00795
+pme_part_eco,period_ns,0.909
+pme_part_eco,power_mw,36.7912
+pme_part_eco,setup_slack_ns,0.005648
+pme_part_eco,synth_cells,37361
+pme_part_eco,timed_endpoints,56360
+pme_part_eco,wire_length_um,388600
 pme_top,bench_cycles,25252
 pme_top,bench_full_end_ns,15343.5
 pme_top,bench_full_start_ns,9363.8

@@ -1,0 +1,150 @@
+eco-1.1: the functional ECO of release 1.1 on the routed 1.0 layouts
+=====================================================================
+
+Release 1.1 (design revision 2) lets a write clear ``WALKS_CUT`` and moves ``ID`` and ``IDCODE`` to version 2. The change
+is ``eco/rtl.patch``, which ``make eco-sources`` applies to a copy of the frozen RTL. ``make function-part`` and
+``make function-top`` synthesize that copy with the 1.0 settings (``tools/synth.tcl`` and the levels' settings,
+unchanged), find the endpoints whose function changed (``flow/eco_cones.py``), and put only their gates into the routed
+1.0 databases (``flow/function_eco.tcl``, then ``flow/function_timing.tcl`` and ``flow/function_final.tcl``). The 1.0
+stages are unchanged, and their GDS equal release-1.0's. Figures are from the working build of commit __COMMIT__ and
+its sign-off runs with ``--record``; timing and power rest on typical-only SRAM views and are estimates.
+
+Synthesis of the change
+-----------------------
+
+The changed RTL gives no new register: both register records list the same 8,332 partition and 3,383 top registers. It
+gives 37,361 partition cells (37,458 in 1.0) and 23,181 top cells (23,373), because synthesis draws the cells anew after
+any change of the text. It also gives the partition three clock gates fewer: synthesis decides a gate from the timing of
+its enable, and with the clear term in the engines' gate enables it grouped ``fetch_pos_q`` of engines 0 and 1 and
+``step_pos_q`` of engine 1, 48 registers, under other gates. The layout keeps its gates for them, since the solver proves
+their next state under the changed enables equal to the changed netlist's.
+
+Finding the changed endpoints
+-----------------------------
+
+Each endpoint of the released and the changed synthesis is paired by name: a register's data pin, a clock gate's enable
+(named by the registers behind it), a macro input and an output (the scan outputs, which the flow rewires, left out).
+A register counts as changed only where its clock gates let it load. Both netlists are run on 65,536 random states of
+the registers, ports and macro outputs; an endpoint whose values differ is changed. Every other endpoint goes to a SAT
+solver in batches of 256, each asked for a state in which any of them differs; each state that it finds is run on both
+netlists to name the endpoints that it shows, and a batch that it settles is proved unchanged. A change that only a rare
+state shows (here a write to one address) is found this way, which random states alone missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Endpoints
+     - Proved unchanged
+     - States from the solver
+     - Changed
+   * - ``pme_part``
+     - 9,794
+     - 9,711 by the solver (811 of them read other inputs in the two netlists)
+     - 8
+     - 80: the clock gate enable of each engine (4), the gates of each engine's ``walks_cut_q`` (12), and its 64 bits
+   * - ``pme_top``
+     - 4,091
+     - 4,087
+     - 1
+     - 4: ``u_csr.rdata_q[1:0]`` (``ID``) and ``u_tap.dr_shift_q[29:28]`` (``IDCODE``)
+
+The patch
+---------
+
+For each changed endpoint the changed netlist's cone is walked back from the endpoint. A net of the layout with the same
+values on the random states is proved equal by the solver and then reused, so the walk stops there; otherwise the gate
+is copied. A clock gate's enable is first sought as its old net joined with one net of the changed cone by an OR or an
+AND gate; all 16 enables were found so (``old | clear``), so each engine's gate and its count's gates take one
+``OR2x4`` each on their released enables, and only the clear term is built. The data of the 64 count bits are copied
+from the changed cones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Layout nets reused (proved)
+     - Nets added
+     - Dead cells removed
+     - Nets routed again
+   * - ``pme_part``
+     - 166 (30 ``OA331x1``, 22 ``INVx1``, 19 ``AND2x2``, 17 ``AO32x1``, 11 ``OR2x2``, 10 ``OA21x2``, 8 ``OR2x4`` and
+       49 others)
+     - 178 of 682 candidates
+     - 168
+     - 107 (47 ``OA331x1``, 19 ``INVx1`` and others)
+     - 386
+   * - ``pme_top``
+     - 11
+     - 22 of 66
+     - 11
+     - 57 (the old read and shift data gates of those bits, with their buffers)
+     - 138
+
+The new cells start at the middle of the cells they connect and are legalized into free sites with every start cell
+locked, so that none moves. The fill is taken out first and placed again by the final stage. The patch's nets, the
+reconnected ones and those of the removed cells lose their wires and are routed again; detailed routing ended with no
+violation and no antenna fault at both levels.
+
+Timing on the patched layout
+----------------------------
+
+The partition's first extraction read setup -7.0 ps on engine 3's clock gate enable, through the new ``OR2x4``
+(``g_engine[3].u_pool.low_base3_q[0]`` to ``g_engine[3].u_head.u_cg.u_icg/ENA``, 263 ps of launch latency against 83 ps
+at the gate). With every start cell held, the setup repair resized that gate alone; the layout then read +5.2 ps setup
+and +8.0 ps hold. The hold repair runs only on a miss, because it also pads endpoints that meet their margin narrowly: a
+first trial that ran it unconditionally added 984 hold buffers. The top needed no repair (+55.3 ps, +7.2 ps).
+
+The partition's 1.1 netlist is proved equal to the changed RTL by the equivalence check (``make function-part``, as for
+the stitched netlist in CI), and sign-off's ``equiv`` compares it with the changed synthesis.
+
+Frozen figures against their goals
+----------------------------------
+
+Each bound comes from the cones before any layout run: cells added at most the patch's cells and one repair buffer for
+each changed endpoint; cells removed at most the released gates that only the changed endpoints read, found by the same
+sweep on the layout's netlist; nets routed again at most the nets that the patch touches and two for each repair
+buffer; no start cell moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pme_part`` goal
+     - ``pme_part``
+     - ``pme_top`` goal
+     - ``pme_top``
+   * - ``cells_added``
+     - at most 246 (166 + 80)
+     - __PA__
+     - at most 15 (11 + 4)
+     - __TA__
+   * - ``cells_removed``
+     - at most 107
+     - __PR__
+     - at most 57
+     - __TR__
+   * - ``cells_moved``
+     - 0
+     - __PM__
+     - 0
+     - __TM__
+   * - ``cells_resized``
+     - 0
+     - __PZ__
+     - 0
+     - __TZ__
+   * - ``nets_rerouted``
+     - at most 653 (493 + 2 x 80)
+     - __PN__
+     - at most 203 (195 + 2 x 4)
+     - __TN__
+
+The removed cells are listed under ``except`` in each level's ``[frozen]`` table (``make frozen-except``, checked by
+``make signoff``); ports, placement, clock tree, pins, pin order and outline are kept.
+
+Before and after
+----------------
+
+__TABLE__
