@@ -319,7 +319,7 @@ picture: $(B)/$(PICTURE_STAGE).def
 	PICTURE_DEF=$(B)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(B))/$(PICTURE_NAME).png PICTURE_STAGE=$(PICTURE_STAGE) \
 		PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(LAYOUT_SCRIPT) scripts/picture.py
 
-# the region of the functional ECO, its new cells marked; the partition's is committed as doc/pme_part_eco.png
+# the region of the functional ECO, its new cells marked; the partition's is committed as runs/eco-1.1.png
 function-picture: $(B)/final.def
 	PICTURE_DEF=$(B)/final.def PICTURE_START_DEF=$(FUNCTION_START)/final.def PICTURE_REMOVED=$(B)/function/removed.txt \
 		PICTURE_PREFIX=$(FUNCTION_PREFIX) PICTURE_PNG=$(abspath $(B))/function.png \

@@ -13,6 +13,14 @@ The GDS and DEF of both levels equal those of the working build that closure-01 
 figures agree with ``runs/signoff.csv`` (sign-off's ``record`` check). Timing and power figures rest on the kit's
 typical-only SRAM views and are estimates.
 
+The SHA-256 checksums of that run's streams, read afterwards from its build folder, are the reference against which
+later builds of release 1.0 are compared (``make signoff RELEASE=1.0``, or the 1.0 stage of a release 1.1 build):
+
+.. code-block:: text
+
+   5ebf38080ee7476d4515a62da3c3892c10212b2628fc7c6dfe0b13580bfd8318  build/pme_part/final.gds
+   5ce04b75696536a37e21764d94daf562d9455f8ddefd231f1504281657120bc6  build/pme_top/final.gds
+
 Sign-off
 --------
 

@@ -284,3 +284,7 @@ the floorplan derives from it, 585.792 x 292.776 um since the channels were brou
 before). The last two RTL changes came from failing tests (design review
 rows 24 and 25). From here an RTL change needs a reason from a report, a review or a failing test, and is recorded here
 with that reason.
+
+Release 1.1 leaves ``rtl/`` as frozen. Its change, a clearing write to ``WALKS_CUT`` and version 2 in ``ID`` and
+``IDCODE`` (interface specification, Revisions), is ``eco/rtl.patch`` on a copy, and reaches the layouts as the functional
+ECO of run eco-1.1.
