@@ -17,3 +17,5 @@ LAYOUT_SCRIPT = $(LAYOUT_TOOL) -zz -r
 export EXTRACT = $(EXTRACT_TOOL) -threads 1 -no_init -no_splash -exit
 # the solver that proves each net of the 1.1 patch equal to the layout's net that it reuses (CNF file, proof file)
 SAT = $(EQCHECK_TOOL) sat
+# proves a level's 1.1 layout netlist equal to the changed RTL's synthesis
+EQUIV_NETLISTS = tools/eqcheck_netlists.sh
