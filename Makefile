@@ -66,6 +66,7 @@ signoff: $(RELEASE_HANDOFF)
 	scripts/power_sources.py --check || status=1; \
 	for level in $(RELEASE_FROZEN); do \
 		scripts/frozen_except.py --check --removed $(FUNCTION_BUILD)/$$level/function/removed.txt \
+			--cones $(FUNCTION_BUILD)/$$level/function/cones.txt \
 			--config signoff/$${level}_eco.toml || status=1; \
 	done; \
 	for config in $(RELEASE_CONFIGS); do \
@@ -95,9 +96,11 @@ FUNCTION_RTL = $(addprefix $(FUNCTION_BUILD)/src/,$(RTL_FILES))
 eco_level = $(MAKE) --no-print-directory LEVEL=$(1) BUILD=$(FUNCTION_BUILD) FUNCTION_START=$(BUILD)/$(1) RTL_FILES="$(FUNCTION_RTL)"
 function-part: eco-sources final-part
 	@$(call eco_level,pme_part) handoff
+	@$(call eco_level,pme_part) function-proof
 	@$(call eco_level,pme_part) EQUIV_STAGE=function equivalence
 function-top: function-part final-top
 	@$(call eco_level,pme_top) handoff
+	@$(call eco_level,pme_top) function-proof
 
 $(PART_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)
@@ -110,7 +113,8 @@ check-floorplan: check-floorplan-part check-floorplan-top
 # the cells that each functional ECO removed, into the except list of its sign-off configuration
 frozen-except: function-top
 	@for level in pme_part pme_top; do \
-		scripts/frozen_except.py --removed $(FUNCTION_BUILD)/$$level/function/removed.txt --config signoff/$${level}_eco.toml; \
+		scripts/frozen_except.py --removed $(FUNCTION_BUILD)/$$level/function/removed.txt \
+			--cones $(FUNCTION_BUILD)/$$level/function/cones.txt --config signoff/$${level}_eco.toml; \
 	done
 
 # the views handed to chip integration, for the top and for the partition inside it, of the release that RELEASE names
@@ -139,7 +143,7 @@ SETTINGS ?= flow/$(LEVEL).mk
 include $(SETTINGS)
 
 .PHONY: synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check check-floorplan \
-        netlist-check equivalence early picture tcl function function-picture FORCE
+        netlist-check equivalence early picture tcl function function-proof function-picture FORCE
 
 B := $(BUILD)/$(LEVEL)
 export RESULTS := $(abspath $(B))
@@ -245,6 +249,8 @@ $(B)/final.odb: $(B)/sums/final
 # and routed with every start cell held, then repaired on the new cells alone. the final stage then fills the layout
 # and writes its reports as for 1.0
 function: $(B)/function.odb
+function-proof: $(B)/function.odb
+	$(call run,function_proof,$(EQUIV_NETLISTS) $(B))
 $(B)/sums/function_cones: $(B)/synth/synth.v $(FUNCTION_START)/final.odb FORCE
 	$(call checksum,$^ $(FUNCTION_START)/synth/synth.v $(FUNCTION_START)/synth/registers.tsv $(B)/synth/registers.tsv \
 		flow/eco_cones.py scripts/layout_reader.py,FUNCTION_% SAT $(STAGE_VARS))

@@ -44,10 +44,11 @@ def read_liberty(paths):
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", chunk)
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", chunk)
                 pins[pin[1]] = (direction[1] if direction else None, function[1] if function else None)
-            sequential = bool(re.search(r"\b(ff|latch|clock_gating_integrated_cell|statetable)\b", body))
-            # a macro's outputs have no function, so it counts as a register
-            sequential |= any(direction == "output" and function is None for direction, function in pins.values())
-            cells[match[1]] = {"pins": pins, "sequential": sequential}
+            stored = bool(re.search(r"\b(ff|latch|clock_gating_integrated_cell|statetable)\b", body))
+            # a macro's outputs have no function: each is a leaf of its own, as a register's output is
+            macro = any(direction == "output" and function is None for direction, function in pins.values()) \
+                and not stored
+            cells[match[1]] = {"pins": pins, "sequential": stored or macro, "macro": macro}
     return cells
 
 
@@ -241,7 +242,8 @@ class Netlist:
                     self.driver[net] = (instance, pin)
                 else:
                     self.loads.setdefault(net, []).append((instance, pin))
-            if known and library.cell(master)["sequential"] and not master.startswith("ICG"):
+            if known and library.cell(master)["sequential"] and not library.cell(master)["macro"] \
+                    and not master.startswith("ICG"):
                 name = registers.get(instance)
                 if name is None:
                     name = re.sub(r"\$.*$", "", instance)
@@ -984,6 +986,7 @@ def main():
              "and": ("AND2x4_ASAP7_75t_SL", lambda old, term: old & term)}
     misses = []
     small_terms = []
+    found_terms = []
 
     def cone_size(net, limit=400):
         seen = set()
@@ -1006,7 +1009,8 @@ def main():
         if not small_terms:
             sizes = {net: cone_size(net, 60) for net in changed.driver if changed.driver[net][0] != "port"}
             small_terms.extend(sorted((net for net in sizes if sizes[net] < 60), key=lambda net: (sizes[net], net)))
-        terms = small_terms
+        # terms that joined another endpoint come first, such as one engine's clear for both of its gates
+        terms = list(dict.fromkeys(found_terms + small_terms))
         tried = 0
         order = ["or", "and"] if name[0] == "gate" else ["and", "or"]
         for kind in order:
@@ -1035,6 +1039,7 @@ def main():
                              for gate in chain]
                     state = reuse_formula.solve([[reuse_formula.gate("and", [miter] + loads) if loads else miter]])
                     if state is None:
+                        found_terms.append(term)
                         return kind, master, term, inverted
                     found = Patterns([state])
                     misses.append((found, found.run(layout), found.run(changed)))
@@ -1052,7 +1057,9 @@ def main():
     reconnect = []
     joined = []
     shared = {}
-    for name in sorted(differing, key=describe):
+    # gates with few registers first, so that a wide gate can take the term that joined a narrow one
+    for name in sorted(differing, key=lambda name: (name[0] != "gate", len(name[1]) if name[0] == "gate" else 0,
+                                                    describe(name))):
         if name[0] == "register" and layout.chains.get(name[1]) != changed.chains[name[1]]:
             fail(f"{describe(name)} changed, and its clock gates in the layout differ from the changed netlist's")
         instance, pin, net = placed[name]
