@@ -327,7 +327,7 @@ Releases
 Release 1.1 (design revision 2) adds the clearing write to ``WALKS_CUT`` and moves ``ID`` and ``IDCODE`` to version 2
 (interface specification, Revisions). It reached the block as a functional ECO on the routed layouts of release 1.0, so
 the outlines, pins, placement and clock trees of both levels are those of 1.0. The ECO put 166 cells into each partition
-and 11 into the top, and removed 107 and 57 cells of the released cones that nothing read any longer (run eco-1.1).
+and 12 into the top, and removed 107 and 13 cells of the released cones that nothing read any longer (run eco-1.1).
 
 .. list-table:: Views of release 1.1 against release 1.0
    :header-rows: 1
@@ -356,9 +356,9 @@ and constraints stay. Software tells the revisions apart by ``ID[7:0]`` or ``IDC
 
 The ECO left these open. Its cells sit in free sites beside the cells they serve and are not spread for
 congestion, and the partition's worst setup path now ends at an engine's clock gate enable, which the ECO widened
-with one OR gate (+5.2 ps in the flow's view, against +35.0 ps in release 1.0; sign-off's figures are in run
-eco-1.1). The top's read data register for ``ID`` and the TAP's data register bits 29 and 28 took new gates of their
-own; the rest of the top is untouched.
+with one OR gate (+8.1 ps in the flow's view, against +35.0 ps in release 1.0; sign-off's figures are in run
+release-1.1). The top's read data register bits 1 and 0 (``ID``) and the TAP's data register bits 29 and 28
+(``IDCODE``) took new gates of their own; the rest of the top is untouched.
 
 Estimates and open items
 ------------------------

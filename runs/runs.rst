@@ -274,6 +274,42 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 44,236 / 39,863 own
      - GDS equal to closure-01's
      - ``release-1.0.rst``
+   * - signoff-part-eco-01
+     - aaa6192
+     - ``pme_part`` 1.1
+     - whole sign-off run with ``--record``, passed (29 checks), on the layout before the joins were ordered
+     - +5.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 166 added, 107 removed
+     - frozen placement and clock tree kept
+     - ``eco-1.1.rst``
+   * - signoff-top-eco-01
+     - aaa6192
+     - ``pme_top`` 1.1
+     - whole sign-off run, stopped after ``equiv``, ``rtl`` and ``gatesim`` failed on ``u_csr.rdata_q[1:0]``
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - 11 added, 57 removed
+     - the patch took the banks' outputs as one signal
+     - ``eco-1.1.rst``
+   * - eco-1.1
+     - 89d64cf
+     - both, 1.1
+     - functional ECO on the routed 1.0 layouts, both netlists proved equal to the changed synthesis
+     - +8.1 / +55.3
+     - 0
+     - +8.0 / +7.2
+     - 0
+     - 0
+     - 166 / 12 added, 107 / 13 removed
+     - outlines, pins, placement and clock trees of 1.0
+     - ``eco-1.1.rst``
 
 RTL freeze
 ----------
