@@ -1,13 +1,13 @@
 eco-1.1: the functional ECO of release 1.1 on the routed 1.0 layouts
 =====================================================================
 
-Release 1.1 (design revision 2) lets a write clear ``WALKS_CUT`` and moves ``ID`` and ``IDCODE`` to version 2. The change
-is ``eco/rtl.patch``, which ``make eco-sources`` applies to a copy of the frozen RTL. ``make function-part`` and
+Release 1.1 (design revision 2) lets a write clear ``WALKS_CUT`` and moves ``ID`` and ``IDCODE`` to version 2. The
+change is ``eco/rtl.patch``, which ``make eco-sources`` applies to a copy of the frozen RTL. ``make function-part`` and
 ``make function-top`` synthesize that copy with the 1.0 settings (``tools/synth.tcl`` and the levels' settings,
 unchanged), find the endpoints whose function changed (``flow/eco_cones.py``), and put only their gates into the routed
 1.0 databases (``flow/function_eco.tcl``, then ``flow/function_timing.tcl`` and ``flow/function_final.tcl``). The 1.0
-stages are unchanged, and their GDS equal release-1.0's. Figures are from the working build of commit __COMMIT__ and
-its sign-off runs with ``--record``; timing and power rest on typical-only SRAM views and are estimates.
+stages are unchanged, and their GDS equal release-1.0's. Figures are from the clean release run release-1.1 (commit
+89d64cf); timing and power rest on typical-only SRAM views and are estimates.
 
 Synthesis of the change
 -----------------------
@@ -23,7 +23,8 @@ Finding the changed endpoints
 -----------------------------
 
 Each endpoint of the released and the changed synthesis is paired by name: a register's data pin, a clock gate's enable
-(named by the registers behind it), a macro input and an output (the scan outputs, which the flow rewires, left out).
+(named by the registers behind it), an input pin of a macro or partition, and an output (the scan outputs, which the
+flow rewires, left out). A macro's or partition's output pins are leaves, each of its own.
 A register counts as changed only where its clock gates let it load. Both netlists are run on 65,536 random states of
 the registers, ports and macro outputs; an endpoint whose values differ is changed. Every other endpoint goes to a SAT
 solver in batches of 256, each asked for a state in which any of them differs; each state that it finds is run on both
@@ -39,13 +40,13 @@ state shows (here a write to one address) is found this way, which random states
      - States from the solver
      - Changed
    * - ``pme_part``
-     - 9,794
-     - 9,711 by the solver (811 of them read other inputs in the two netlists)
+     - 10,558
+     - 10,475 by the solver (811 of them read other inputs in the two netlists)
      - 8
      - 80: the clock gate enable of each engine (4), the gates of each engine's ``walks_cut_q`` (12), and its 64 bits
    * - ``pme_top``
-     - 4,091
-     - 4,087
+     - 7,987
+     - 7,983
      - 1
      - 4: ``u_csr.rdata_q[1:0]`` (``ID``) and ``u_tap.dr_shift_q[29:28]`` (``IDCODE``)
 
@@ -76,11 +77,11 @@ from the changed cones.
      - 107 (47 ``OA331x1``, 19 ``INVx1`` and others)
      - 386
    * - ``pme_top``
-     - 11
-     - 22 of 66
-     - 11
-     - 57 (the old read and shift data gates of those bits, with their buffers)
-     - 138
+     - 12 (4 ``INVx1``, 2 ``AO221x1`` and 6 others)
+     - 25 of 28
+     - 12
+     - 13 (the released gates of those four bits alone)
+     - 45
 
 The new cells start at the middle of the cells they connect and are legalized into free sites with every start cell
 locked, so that none moves. The fill is taken out first and placed again by the final stage. The patch's nets, the
@@ -90,14 +91,25 @@ violation and no antenna fault at both levels.
 Timing on the patched layout
 ----------------------------
 
-The partition's first extraction read setup -7.0 ps on engine 3's clock gate enable, through the new ``OR2x4``
-(``g_engine[3].u_pool.low_base3_q[0]`` to ``g_engine[3].u_head.u_cg.u_icg/ENA``, 263 ps of launch latency against 83 ps
-at the gate). With every start cell held, the setup repair resized that gate alone; the layout then read +5.2 ps setup
-and +8.0 ps hold. The hold repair runs only on a miss, because it also pads endpoints that meet their margin narrowly: a
+The partition's first extraction read setup -6.4 ps on an engine's clock gate enable, through the new ``OR2x4`` (an
+enable path starts at a pool register about 263 ps after the clock edge and ends at the gate, whose clock arrives at
+83 ps). With every start cell held, the setup repair resized that gate alone; the layout then read +8.1 ps setup and
++8.0 ps hold. The hold repair runs only on a miss, because it also pads endpoints that meet their margin narrowly: a
 first trial that ran it unconditionally added 984 hold buffers. The top needed no repair (+55.3 ps, +7.2 ps).
 
-The partition's 1.1 netlist is proved equal to the changed RTL by the equivalence check (``make function-part``, as for
-the stitched netlist in CI), and sign-off's ``equiv`` compares it with the changed synthesis.
+Each level's 1.1 netlist is proved equal to the changed synthesis (``tools/eqcheck_netlists.sh``: paired registers,
+clock gates as enables, scan held off, blocks and macros as boxes; only the scan outputs, which the flow rewires,
+differ), and the partition's also to the changed RTL, as its stitched netlist is in CI. Sign-off's ``equiv`` and
+``rtl`` compare both levels again.
+
+A first build took each macro's and partition's outputs as one leaf, so the solver proved nets of the banks' read
+data equal that are not. Its top patch changed the read data bits 1 and 0 of every register read; the top's whole
+sign-off run (signoff-top-eco-01) failed ``equiv`` and ``rtl`` on ``u_csr.rdata_q[0]`` and ``u_csr.rdata_q[1]`` and
+``gatesim`` on eight bench runs (``read 0c38: 00120c43, expected 00120c41``), and was stopped. The same proof of the
+netlists then showed the two registers; with each output pin a leaf of its own the top's patch fell from 11 cells (57
+removed) to 12 cells (13 removed), and the proof passes. The partition's patch was the same either way, since none of
+its changed cones reads a macro. Its first whole run (signoff-part-eco-01) passed with 29 checks on the layout before
+the joins were ordered (setup +5.6 ps).
 
 Frozen figures against their goals
 ----------------------------------
@@ -118,12 +130,12 @@ buffer; no start cell moved or resized.
    * - ``cells_added``
      - at most 246 (166 + 80)
      - __PA__
-     - at most 15 (11 + 4)
+     - at most 16 (12 + 4)
      - __TA__
    * - ``cells_removed``
      - at most 107
      - __PR__
-     - at most 57
+     - at most 13
      - __TR__
    * - ``cells_moved``
      - 0
@@ -138,7 +150,7 @@ buffer; no start cell moved or resized.
    * - ``nets_rerouted``
      - at most 653 (493 + 2 x 80)
      - __PN__
-     - at most 203 (195 + 2 x 4)
+     - at most 66 (58 + 2 x 4)
      - __TN__
 
 The removed cells are listed under ``except`` in each level's ``[frozen]`` table (``make frozen-except``, checked by
