@@ -6,8 +6,9 @@ change is ``eco/rtl.patch``, which ``make eco-sources`` applies to a copy of the
 ``make function-top`` synthesize that copy with the 1.0 settings (``tools/synth.tcl`` and the levels' settings,
 unchanged), find the endpoints whose function changed (``flow/eco_cones.py``), and put only their gates into the routed
 1.0 databases (``flow/function_eco.tcl``, then ``flow/function_timing.tcl`` and ``flow/function_final.tcl``). The 1.0
-stages are unchanged, and their GDS equal release-1.0's. Figures are from the clean release run release-1.1 (commit
-89d64cf); timing and power rest on typical-only SRAM views and are estimates.
+stages are unchanged, and their GDS equal release-1.0's. Figures are from the working build of commit 89d64cf and its
+whole sign-off runs signoff-part-eco-02 and signoff-top-eco-02 (with ``--record``); timing and power rest on typical-
+only SRAM views and are estimates.
 
 Synthesis of the change
 -----------------------
@@ -160,3 +161,43 @@ Before and after
 ----------------
 
 __TABLE__
+The partition's setup fell from +35.2 ps to +8.5 ps at SS, on an engine's widened clock gate enable; every other figure
+moved by less than a picosecond or a tenth of a percent.
+
+Sign-off and own checks
+-----------------------
+
+.. code-block:: text
+
+__VERDICTS__
+
+The own checks ran on the same 1.1 netlists and layouts (``make check-targets``, ``check-test-netlist``,
+``check-flat-timing``, ``check-power`` and ``check-ir`` with the 1.1 build, RTL, bench and revision, as ``make signoff``
+passes them):
+
+.. code-block:: text
+
+__OWN__
+
+Release run
+-----------
+
+The clean release run of one commit (``make signoff SIGNOFF_FLAGS=--release`` on an empty build) was started twice on
+commit 89d64cf and stopped both times before its sign-off runs. The first asked for ``--record`` as well, which sign-off
+refuses in a release run (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+own``). The second would have compared the top's power with a figure recorded by a run that left out the checks that
+count the partitions' own power (62.1 mW against about 209 mW), so it was stopped, the top's configuration names the
+partition's run (``report``), and both levels were signed off by the whole runs above on the working build. The release
+run is the step that remains; its commit must carry ``runs/signoff.csv`` from these runs.
+
+Picture
+-------
+
+.. image:: eco-1.1.png
+   :width: 600
+   :alt: the partition's changed region after the ECO
+
+The partition's changed region (``make LEVEL=pme_part BUILD=build/eco FUNCTION_START=build/pme_part function-picture``):
+the 1.1 cells in grey, macros outlined, the cells that the ECO added in red and the places of the removed cells in blue.
+The count's new gates sit in the channel between two engines' macros, beside the registers they feed; the single OR
+gates of the widened enables lie near their clock gates.
