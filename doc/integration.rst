@@ -356,8 +356,8 @@ and constraints stay. Software tells the revisions apart by ``ID[7:0]`` or ``IDC
 
 The ECO left these open. Its cells sit in free sites beside the cells they serve and are not spread for
 congestion, and the partition's worst setup path now ends at an engine's clock gate enable, which the ECO widened
-with one OR gate (+8.1 ps in the flow's view, against +35.0 ps in release 1.0; sign-off's figures are in run
-release-1.1). The top's read data register bits 1 and 0 (``ID``) and the TAP's data register bits 29 and 28
+with one OR gate (+8.1 ps in the flow's view, against +35.0 ps in release 1.0; sign-off read +8.5 ps in run
+eco-1.1). The top's read data register bits 1 and 0 (``ID``) and the TAP's data register bits 29 and 28
 (``IDCODE``) took new gates of their own; the rest of the top is untouched.
 
 Estimates and open items
