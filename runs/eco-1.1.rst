@@ -14,23 +14,23 @@ Synthesis of the change
 -----------------------
 
 The changed RTL gives no new register: both register records list the same 8,332 partition and 3,383 top registers. It
-gives 37,361 partition cells (37,458 in 1.0) and 23,181 top cells (23,373), because synthesis draws the cells anew after
+gives 37,361 partition cells (37,458 in 1.0) and 23,287 top cells (23,373), because synthesis draws the cells anew after
 any change of the text. It also gives the partition three clock gates fewer: synthesis decides a gate from the timing of
 its enable, and with the clear term in the engines' gate enables it grouped ``fetch_pos_q`` of engines 0 and 1 and
-``step_pos_q`` of engine 1, 48 registers, under other gates. The layout keeps its gates for them, since the solver proves
-their next state under the changed enables equal to the changed netlist's.
+``step_pos_q`` of engine 1, 48 registers, under other gates. The layout keeps its gates for them, since the solver
+proves their next state under the changed enables equal to the changed netlist's.
 
 Finding the changed endpoints
 -----------------------------
 
 Each endpoint of the released and the changed synthesis is paired by name: a register's data pin, a clock gate's enable
 (named by the registers behind it), an input pin of a macro or partition, and an output (the scan outputs, which the
-flow rewires, left out). A macro's or partition's output pins are leaves, each of its own.
-A register counts as changed only where its clock gates let it load. Both netlists are run on 65,536 random states of
-the registers, ports and macro outputs; an endpoint whose values differ is changed. Every other endpoint goes to a SAT
-solver in batches of 256, each asked for a state in which any of them differs; each state that it finds is run on both
-netlists to name the endpoints that it shows, and a batch that it settles is proved unchanged. A change that only a rare
-state shows (here a write to one address) is found this way, which random states alone missed.
+flow rewires, left out). A macro's or partition's output pins are leaves, each of its own. A register counts as changed
+only where its clock gates let it load. Both netlists are run on 65,536 random states of the registers, ports and macro
+outputs; an endpoint whose values differ is changed. Every other endpoint goes to a SAT solver in batches of 256, each
+asked for a state in which any of them differs; each state that it finds is run on both netlists to name the endpoints
+that it shows, and a batch that it settles is proved unchanged. A change that only a rare state shows (here a write to
+one address) is found this way, which random states alone missed.
 
 .. list-table::
    :header-rows: 1
@@ -130,29 +130,35 @@ buffer; no start cell moved or resized.
      - ``pme_top``
    * - ``cells_added``
      - at most 246 (166 + 80)
-     - __PA__
+     - 166
      - at most 16 (12 + 4)
-     - __TA__
+     - 12
    * - ``cells_removed``
      - at most 107
-     - __PR__
+     - 107
      - at most 13
-     - __TR__
+     - 13
    * - ``cells_moved``
      - 0
-     - __PM__
      - 0
-     - __TM__
+     - 0
+     - 0
    * - ``cells_resized``
      - 0
-     - __PZ__
      - 0
-     - __TZ__
+     - 0
+     - 0
    * - ``nets_rerouted``
      - at most 653 (493 + 2 x 80)
-     - __PN__
+     - 584
      - at most 66 (58 + 2 x 4)
-     - __TN__
+     - 73
+
+The top missed one bound: sign-off counts 73 nets routed again against 66. The bound counts the nets that the patch
+touches, but the detailed router also rewired nets beside them when it made room for the new wires, which the cones
+cannot show; the partition's bound held (584 against 653) only because its 160 nets for repair buffers went unused. The
+item stands in ``signoff/pending``; a bound that allows for the router's neighbours needs a reason from the cones (such
+as the nets within a track or two of each touched wire), not this run's count, and is not set here.
 
 The removed cells are listed under ``except`` in each level's ``[frozen]`` table (``make frozen-except``, checked by
 ``make signoff``); ports, placement, clock tree, pins, pin order and outline are kept.
@@ -160,7 +166,177 @@ The removed cells are listed under ``except`` in each level's ``[frozen]`` table
 Before and after
 ----------------
 
-__TABLE__
+.. list-table:: Sign-off's worst slack in each mode and corner (ps), release-1.0 against these runs
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup 1.0
+     - Setup 1.1
+     - Hold 1.0
+     - Hold 1.1
+   * - ``pme_part``
+     - ``func``
+     - SS
+     - +35.2
+     - +8.5
+     - +23.4
+     - +24.3
+   * - ``pme_part``
+     - ``func``
+     - TT
+     - +172.8
+     - +171.8
+     - +17.9
+     - +17.9
+   * - ``pme_part``
+     - ``func``
+     - FF
+     - +214.1
+     - +214.0
+     - +8.0
+     - +7.9
+   * - ``pme_part``
+     - ``shift``
+     - SS
+     - +3731.8
+     - +3732.0
+     - +23.4
+     - +24.3
+   * - ``pme_part``
+     - ``shift``
+     - TT
+     - +3808.8
+     - +3807.8
+     - +17.9
+     - +17.9
+   * - ``pme_part``
+     - ``shift``
+     - FF
+     - +3850.1
+     - +3850.0
+     - +8.0
+     - +7.9
+   * - ``pme_part``
+     - ``bist``
+     - SS
+     - +35.2
+     - +8.5
+     - +23.4
+     - +24.3
+   * - ``pme_part``
+     - ``bist``
+     - TT
+     - +172.8
+     - +171.8
+     - +17.9
+     - +17.9
+   * - ``pme_part``
+     - ``bist``
+     - FF
+     - +214.1
+     - +214.0
+     - +8.0
+     - +7.9
+   * - ``pme_top``
+     - ``func``
+     - SS
+     - +59.8
+     - +59.8
+     - +17.1
+     - +16.9
+   * - ``pme_top``
+     - ``func``
+     - TT
+     - +192.8
+     - +192.8
+     - +13.0
+     - +12.9
+   * - ``pme_top``
+     - ``func``
+     - FF
+     - +244.4
+     - +244.4
+     - +7.3
+     - +7.2
+   * - ``pme_top``
+     - ``shift``
+     - SS
+     - +820.6
+     - +820.6
+     - +17.1
+     - +16.9
+   * - ``pme_top``
+     - ``shift``
+     - TT
+     - +868.9
+     - +868.9
+     - +13.0
+     - +12.9
+   * - ``pme_top``
+     - ``shift``
+     - FF
+     - +895.8
+     - +895.8
+     - +7.3
+     - +7.2
+   * - ``pme_top``
+     - ``bist``
+     - SS
+     - +59.8
+     - +59.8
+     - +17.1
+     - +16.9
+   * - ``pme_top``
+     - ``bist``
+     - TT
+     - +192.8
+     - +192.8
+     - +13.0
+     - +12.9
+   * - ``pme_top``
+     - ``bist``
+     - FF
+     - +244.4
+     - +244.4
+     - +7.3
+     - +7.2
+
+.. list-table:: Cells, power and drop, release-1.0 against these runs
+   :header-rows: 1
+
+   * - Figure
+     - ``pme_part`` 1.0
+     - ``pme_part`` 1.1
+     - ``pme_top`` 1.0
+     - ``pme_top`` 1.1
+   * - Cells after synthesis
+     - 37,458
+     - 37,361
+     - 23,373
+     - 23,287
+   * - Placed cells
+     - 44,236
+     - 44,295
+     - 39,863
+     - 39,862
+   * - Power at SS (mW)
+     - 36.79
+     - 36.79
+     - 209.3
+     - 209.3
+   * - Worst static drop (% of 0.63 V)
+     - 0.228
+     - 0.205
+     - 1.083
+     - 1.083
+   * - Partition clock latency (ps)
+     - 252.5
+     - 252.6
+     -
+     -
+
 The partition's setup fell from +35.2 ps to +8.5 ps at SS, on an engine's widened clock gate enable; every other figure
 moved by less than a picosecond or a tenth of a percent.
 
@@ -169,7 +345,22 @@ Sign-off and own checks
 
 .. code-block:: text
 
-__VERDICTS__
+   PASS  equiv        6 of 6 items passed, 236 s
+   PASS  slack        54 of 54 items passed, 244 s
+   PASS  frozen       7 of 7 items passed, 281 s
+   PASS  rtl          6 of 6 items passed, 326 s
+   PASS  gatesim      24 of 24 items passed, 1168 s
+   PASS  ir           2 of 2 items passed, 1374 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS pme_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  rtl          7 of 7 items passed, 356 s
+   PASS  gatesim      24 of 24 items passed, 363 s
+   PASS  frozen       7 of 7 items passed, 399 s
+   PASS  slack        63 of 63 items passed, 1481 s
+   PASS  ir           2 of 2 items passed, 1998 s
+   FAIL  goals        6 of 7 items passed, 0 s
+   SIGNOFF FAIL pme_top_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, recor
 
 The own checks ran on the same 1.1 netlists and layouts (``make check-targets``, ``check-test-netlist``,
 ``check-flat-timing``, ``check-power`` and ``check-ir`` with the 1.1 build, RTL, bench and revision, as ``make signoff``
@@ -177,7 +368,25 @@ passes them):
 
 .. code-block:: text
 
-__OWN__
+   PASS check-slvt pme_part: SLVT 12.7% of 44,295 placed standard cells (limit 32%; RVT 33,750, LVT 4,924, SLVT 5,621) from build/eco/pme_part/final.def
+   PASS check-slvt pme_top: SLVT 13.1% of 39,862 placed standard cells (limit 32%; RVT 27,869, LVT 6,774, SLVT 5,219) from build/eco/pme_top/final.def
+   PASS check-gating pme_part: 99.3% of 8,292 flops behind clock gates (limit 90%; ungated: 58 from port (bist_done$_DFF_P_)) from build/eco/pme_part/final.v
+   PASS check-gating pme_top: 98.6% of 3,367 flops behind clock gates (limit 90%; ungated: 47 from port (bist_rst_q$_DFF_P_)) from build/eco/pme_top/final.v
+   PASS check-reset4 pme_top: outputs known after trst_n, reg_rst_n and rst_n, after each again alone and in traffic (16916 samples, 0 unknown, 0 other errors; 326 of 326 records right and known) from build/eco/src/rtl, revision 2
+   PASS check-scan pme_part: 8 of 8 chains give the pattern back after their length (1,036 to 1,037 flops) from build/eco/pme_part/final.v
+   PASS check-scan pme_top: 36 of 36 chains give the pattern back after their length (86 to 1,076 flops) from build/eco/pme_top/final.v
+   PASS check-idle-enables pme_top: 0 enables of 44 macros in 2000 idle cycles after the last of 174 records (5712 in traffic) from build/eco/src/rtl
+   PASS check-test-netlist pme_part bist-pass: one run over 9 macros: March C- once at each, bist_done 2564 cycles after the start, bist_fail 0
+   PASS check-test-netlist pme_part bist-faults: 9 runs with one faulty macro each, then one without: bist_fail 1 after each faulty run and 0 after the last
+   PASS check-test-netlist pme_top tap-reset: trst_n, then five tms-high clocks from BYPASS: each selects the 32-bit IDCODE register, and tdo is 0 outside the shift states
+   PASS check-test-netlist pme_top idcode: instruction 0001, expected 2504d001 from the specification: read 2504d001, and the same through Pause-DR
+   PASS check-test-netlist pme_top bypass: instruction 1111 and the unused 0101: each captures 0 and gives tdi back on tdo one tck later
+   PASS check-test-netlist pme_top bist-pass: one run over 44 macros through the TAP: March C- once at each, MBIST_STATUS 01, STATUS read back; 3092 core cycles, request to release
+   PASS check-test-netlist pme_top bist-faults: 44 runs with one faulty macro each, then one without: MBIST_STATUS 11 after each faulty run and 01 after the last; 139109 core cycles
+   PASS check-flat-timing SS: flat setup WNS +8.0 ps (TNS 0.0), hold WNS +17.0 ps (TNS 0.0), clock insertion 432.6 to 518.4 ps over 36,441 core_clk sinks, skew 85.7 ps (limits 595 and 100 ps)
+   PASS check-flat-timing FF: flat setup WNS +236.7 ps (TNS 0.0), hold WNS +7.2 ps (TNS 0.0), clock insertion 287.2 to 356.9 ps over 36,441 core_clk sinks, skew 69.6 ps (limits 595 and 100 ps)
+   PASS check-power pme_top: estimate at SS: full load 193.1 mW (50.3 cells, 142.8 macros at their stated power), idle cells 8.2 mW = 4.3% (limit 15%; 16.4% of the full-load cells), quarter rate 48.8 mW = 25.3% (limit 40%); 4.9% of pins annotated
+   PASS check-ir: estimate at SS, static drop at 1.25 times full-load power, scaled from the full-load result: VDD 1.198% (partition 0.329, top 0.869), VSS 1.183% (partition 0.304, top 0.879) of 0.63 V (limit 3%, full-load shares 0.4% partition and 2% top)
 
 Release run
 -----------
@@ -187,8 +396,9 @@ commit 89d64cf and stopped both times before its sign-off runs. The first asked 
 refuses in a release run (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
 own``). The second would have compared the top's power with a figure recorded by a run that left out the checks that
 count the partitions' own power (62.1 mW against about 209 mW), so it was stopped, the top's configuration names the
-partition's run (``report``), and both levels were signed off by the whole runs above on the working build. The release
-run is the step that remains; its commit must carry ``runs/signoff.csv`` from these runs.
+partition's run (``report``), and both levels were judged by the whole runs above on the working build: the partition
+passed, and the top failed only the bound of ``nets_rerouted``, now listed in ``signoff/pending``. The release run is the
+step that remains; its commit must carry ``runs/signoff.csv`` from these runs.
 
 Picture
 -------

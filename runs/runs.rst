@@ -298,6 +298,42 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 11 added, 57 removed
      - the patch took the banks' outputs as one signal
      - ``eco-1.1.rst``
+   * - signoff-part-eco-02
+     - 89d64cf
+     - ``pme_part`` 1.1
+     - whole sign-off run with ``--record``, passed (29 checks)
+     - +8.5
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 166 added, 107 removed, none moved or resized, 584 nets routed again
+     - ``[frozen]`` kept, goals met, drop 0.21%
+     - ``eco-1.1.rst``
+   * - signoff-top-eco-02
+     - 89d64cf
+     - ``pme_top`` 1.1
+     - whole sign-off run with ``--record``, 29 checks passed, failed the goal ``nets_rerouted`` (73 against 66)
+     - +59.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12 added, 13 removed, none moved or resized, 73 nets routed again
+     - ``[frozen]`` kept, drop 1.08%, power 209.3 mW
+     - ``eco-1.1.rst``
+   * - release-1.1
+     - 89d64cf, ddb1024
+     - both, 1.1
+     - clean ``make signoff`` with the release bars, stopped twice before its sign-off runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``--record`` is refused in a release run; the top's recorded power left out the partitions
+     - ``eco-1.1.rst``
    * - eco-1.1
      - 89d64cf
      - both, 1.1

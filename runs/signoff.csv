@@ -76,7 +76,7 @@ pme_top_eco,exceptions,11
 pme_top_eco,hold_slack_ns,0.007226
 pme_top_eco,max_delays_ns,15.909
 pme_top_eco,period_ns,0.909
-pme_top_eco,power_mw,62.1333
+pme_top_eco,power_mw,209.296
 pme_top_eco,setup_slack_ns,0.059819
 pme_top_eco,synth_cells,23287
 pme_top_eco,timed_endpoints,33553
