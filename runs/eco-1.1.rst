@@ -98,7 +98,7 @@ enable path starts at a pool register about 263 ps after the clock edge and ends
 +8.0 ps hold. The hold repair runs only on a miss, because it also pads endpoints that meet their margin narrowly: a
 first trial that ran it unconditionally added 984 hold buffers. The top needed no repair (+55.3 ps, +7.2 ps).
 
-Each level's 1.1 netlist is proved equal to the changed synthesis (``tools/eqcheck_netlists.sh``: paired registers,
+Each level's 1.1 netlist is proved equal to the changed synthesis (``$(EQUIV_NETLISTS)``, named in ``tools/``: paired registers,
 clock gates as enables, scan held off, blocks and macros as boxes; only the scan outputs, which the flow rewires,
 differ), and the partition's also to the changed RTL, as its stitched netlist is in CI. Sign-off's ``equiv`` and
 ``rtl`` compare both levels again.
