@@ -259,14 +259,19 @@ $(B)/function/patch.tcl: $(B)/sums/function_cones
 		--released $(FUNCTION_START)/synth/synth.v --released-registers $(FUNCTION_START)/synth/registers.tsv \
 		--changed $(B)/synth/synth.v --changed-registers $(B)/synth/registers.tsv --layout $(FUNCTION_START)/final.v \
 		--inserted '$(SCAN_OUT_PORT)*' --prefix $(FUNCTION_PREFIX) --solver "$(SAT)" --out $(B)/function)
+# a new cell whose pin the held wires shut in is moved at most this many times, each time off a blockage this many
+# microns wider than the cell on either side (flow/function_eco.tcl)
+export PIN_REACH_TRIES := 8
+export PIN_REACH_MOVE := 2
 $(B)/sums/function_patch: $(B)/function/patch.tcl FORCE
-	$(call checksum,$^ $(FUNCTION_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl,ROUTE_CLOCK_LAYERS %_ROUTING_LAYER $(STAGE_VARS))
+	$(call checksum,$^ $(FUNCTION_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl flow/route_held.tcl,ROUTE_CLOCK_LAYERS \
+		%_ROUTING_LAYER PIN_REACH_% $(STAGE_VARS))
 # the scan chains and the bump array are the released layout's
 $(B)/function_patch.odb: $(B)/sums/function_patch
 	@cp $(wildcard $(FUNCTION_START)/scan_chains.tsv $(FUNCTION_START)/bumps.tsv) $(B)/
 	$(call run,function_patch,FUNCTION_START=$(FUNCTION_START) $(POST_CTS) $(PNR) flow/function_eco.tcl)
 $(B)/sums/function: $(B)/function_patch.odb FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) flow/function_timing.tcl flow/extract.tcl,ECO_% FUNCTION_% EXTRACT RCX_RULES \
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/function_timing.tcl flow/route_held.tcl flow/extract.tcl,PATCH_% FUNCTION_% EXTRACT RCX_RULES \
 		ROUTE_CLOCK_LAYERS %_ROUTING_LAYER $(STAGE_VARS))
 $(B)/function.odb: $(B)/sums/function
 	$(call run,function_timing,$(POST_CTS) $(PNR) flow/function_timing.tcl)

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/route_held.tcl
 set ::clock_tree_built 1
 load_design $::env(FUNCTION_START)/final.odb
 set block [ord::get_db_block]
@@ -189,39 +190,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $new_names [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+place_only $new_names
 check_placement -verbose
 
 # routing
-# the patch's nets, the reconnected ones and those of the removed cells are routed again; the rest keep their wires
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+# the patch's nets, the reconnected ones and those of the removed cells are routed again; the rest keep their wires,
+# held while the detailed router runs (flow/route_held.tcl)
 puts "function: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/function_congestion.rpt
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/function_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {[check_antennas -report_file $reports/function_antenna.rpt] > 0} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $reports/function_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-}
+lassign [route_patch touched $new_names $reports/function] tries released
+puts "function: routed in $tries tries, [llength $released] held nets released"
+set file [open $patch/released.txt w]
+puts $file [join $released \n]
+close $file
 
 set file [open $patch/placed.txt w]
 foreach inst $new_cells {

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/route_held.tcl
 set ::clock_tree_built 1
 load_design $results/function_patch.odb
 set block [ord::get_db_block]
@@ -21,25 +22,21 @@ proc function_round {round setup hold} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(ROUTE_CLOCK_LAYERS)
     global_route -start_incremental
     # each repair runs only on a miss, since the hold repair also pads endpoints that meet their margin narrowly
-    if {$setup < $::env(ECO_SETUP_MARGIN)} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    if {$setup < $::env(PATCH_SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN)
     }
-    if {$hold < $::env(ECO_HOLD_MARGIN)} {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    if {$hold < $::env(PATCH_HOLD_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN)
+        repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN)
     }
-    set locked {}
+    # the patch's cells and those that repair added may move; every start cell stays
+    set movable [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] \
-                && ![string match $::env(FUNCTION_PREFIX)_* [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {![dict exists $before [$inst getName]] || [string match $::env(FUNCTION_PREFIX)_* [$inst getName]]} {
+            dict set movable [$inst getName] 1
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    place_only $movable
     check_placement -verbose
 
     set changed 0
@@ -56,34 +53,26 @@ proc function_round {round setup hold} {
             }
         }
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
     puts "function: timing round $round, $changed cells changed, [dict size $nets] nets routed again"
-    global_route -end_incremental -congestion_report_file $reports/function_congestion.rpt
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    detailed_route -output_drc $reports/function_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-    if {[check_antennas -report_file $reports/function_antenna.rpt] > 0} {
-        repair_antennas -jumper_only
-        detailed_route -output_drc $reports/function_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-            -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-    }
+    lassign [route_patch nets $movable $reports/function_round$round] tries released
+    puts "function: timing round $round routed in $tries tries, [llength $released] held nets released"
     return [dict keys $nets]
 }
 
 # rounds while the extracted layout misses a margin
+foreach name {PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN PATCH_ROUNDS} {
+    if {![string is double -strict $::env($name)]} {
+        error "function: $name is not set"
+    }
+}
 set rerouted {}
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(PATCH_ROUNDS)} {incr round} {
     read_routed_parasitics function_round
     report_stage function_round$round
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts "function: round $round starts at setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-    if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} break
+    if {$setup >= $::env(PATCH_SETUP_MARGIN) && $hold >= $::env(PATCH_HOLD_MARGIN)} break
     lappend rerouted {*}[function_round $round $setup $hold]
 }
 set file [open $results/function/timing_rerouted.txt w]

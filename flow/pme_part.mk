@@ -75,6 +75,12 @@ export PLACE_SETUP_MARGIN := 0
 # functional change on the routed layout (release 1.1): names of the cells and nets that it adds
 export FUNCTION_PREFIX := rev2
 
+# repair after the functional patch (release 1.1). the patch's nets are routed around held wires, so they run longer
+# than on a free layout; setup keeps 5 ps in hand over the flow's timer, which reads within 0.3 ps of sign-off here
+export PATCH_SETUP_MARGIN := 5
+export PATCH_HOLD_MARGIN := 5
+export PATCH_ROUNDS := 3
+
 # equivalence
 export EQ_CLOCKS := clk
 export EQ_BUDGET := 1800

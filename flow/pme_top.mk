@@ -148,6 +148,11 @@ export ECO_ROUNDS := 6
 # functional change on the routed layout (release 1.1): names of the cells and nets that it adds
 export FUNCTION_PREFIX := rev2
 
+# repair after the functional patch (release 1.1), with the margins of the 1.0 repair
+export PATCH_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
+export PATCH_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
+export PATCH_ROUNDS := $(ECO_ROUNDS)
+
 # equivalence
 export EQ_CLOCKS := clk reg_clk tck
 export EQ_BUDGET := 1800
