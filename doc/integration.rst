@@ -326,8 +326,10 @@ Releases
 
 Release 1.1 (design revision 2) adds the clearing write to ``WALKS_CUT`` and moves ``ID`` and ``IDCODE`` to version 2
 (interface specification, Revisions). It reached the block as a functional ECO on the routed layouts of release 1.0, so
-the outlines, pins, placement and clock trees of both levels are those of 1.0. The ECO put 166 cells into each partition
-and 12 into the top, and removed 107 and 13 cells of the released cones that nothing read any longer (run eco-1.1).
+the outlines, pins, placement and clock trees of both levels are those of 1.0. The ECO put 176 cells into each partition
+(166 of the patch and 10 repair buffers) and 13 into the top, and removed 107 and 14 cells of the released cones that
+nothing read any longer. Only the nets that it touched were routed again (505 in the partition, 67 at the top), with
+every other wire held as it was (run eco-1.1).
 
 .. list-table:: Views of release 1.1 against release 1.0
    :header-rows: 1
@@ -355,16 +357,18 @@ A chip that integrated release 1.0 takes the 1.1 GDS, netlists, SPEF and timing 
 and constraints stay. Software tells the revisions apart by ``ID[7:0]`` or ``IDCODE[31:28]``.
 
 The ECO left these open. Its cells sit in free sites beside the cells they serve and are not spread for
-congestion, and the partition's worst setup path now ends at an engine's clock gate enable, which the ECO widened
-with one OR gate (+8.1 ps in the flow's view, against +35.0 ps in release 1.0; sign-off read +8.5 ps in run
-eco-1.1). The top's read data register bits 1 and 0 (``ID``) and the TAP's data register bits 29 and 28
-(``IDCODE``) took new gates of their own; the rest of the top is untouched.
+congestion, and its nets go round the wiring that was held, so they are longer than a free route would make them. The
+partition's worst setup path now ends at an engine's clock gate enable, which the ECO widened with one OR gate (+8.5 ps
+in the flow's view, against +35.0 ps in release 1.0; sign-off read +9.1 ps in run release-1.1). The top's worst setup
+path now ends at the read data register bit 1 (``ID``), from a bank macro's read data through the new read logic
+(+31.3 ps at sign-off, against +59.8 ps in release 1.0). The top's read data register bits 1 and 0 and the TAP's data
+register bits 29 and 28 (``IDCODE``) took new gates of their own; the rest of the top is untouched.
 
 Estimates and open items
 ------------------------
 
-No target is open on the frozen design. The partition's clock share (252.5 ps against 260 ps, signoff-part-05) and the
-channels (11.976 um against 12 um, closure-01) are met. Three weaknesses stay listed.
+No target is open on the frozen design or on release 1.1 (``signoff/pending`` is empty). The partition's clock share
+(252.5 ps against 260 ps, signoff-part-05) and the channels (11.976 um against 12 um, closure-01) are met. Three weaknesses stay listed.
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +398,10 @@ only run records and the picture of the routed top against 7aa299e, into an empt
 and so do the hand-off views, where the SPEF files differ only in their date line. Sign-off's figures of that run agree
 with those recorded from the working build (signoff-part-05, signoff-top-06), so the figures in these notes hold for the
 release.
+
+Release 1.1 was judged the same way. Run release-1.1 cloned commit 7f9e7f7, whose flow equals that of the working build
+of commit 54d7cb1 and which carries the record of its runs signoff-part-eco-03 and signoff-top-eco-03, into an empty
+folder and built it with ``make signoff SIGNOFF_FLAGS="--release -j 14"``: SIGNOFF PASS at both 1.1 levels and every own
+check passed. Its 1.1 GDS, DEF and netlists equal the working build's byte for byte, and so do the hand-off views, save
+the date line of each SPEF; its 1.0 streams equal release-1.0's. Sign-off's record check found its figures within 2% of
+the working build's, so the 1.1 figures in these notes hold for that release.

@@ -462,6 +462,10 @@ macro clock pins) meets the middle of the partitions' range, taken from the part
 The latest sink, a partition register, is 76.6 ps inside the 595 ps limit and 41.6 ps inside the 560 ps that the reserve
 leaves.
 
+Release 1.1 keeps these trees (its ECO moves no start cell): in run release-1.1 a partition's mean arrival is 253.2 ps,
+the flat insertion 433.1 to 519.5 ps with a skew of 86.4 ps at SS and 287.6 to 357.6 ps with 70.0 ps at FF, and flat
+timing +8.5 ps setup at SS and +7.1 ps hold at FF.
+
 IR drop: the specification allows 3% at 1.25 times full-load power, which is 2.4% at full load, shared as 0.4% inside a
 partition (from its M6 pins) and 2.0% at the top (from the bumps to the partition pins and the top cells). Power and drop are
 measured at SS.

@@ -322,7 +322,7 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 12 added, 13 removed, none moved or resized, 73 nets routed again
      - ``[frozen]`` kept, drop 1.08%, power 209.3 mW
      - ``eco-1.1.rst``
-   * - release-1.1
+   * - release-1.1-stopped
      - 89d64cf, ddb1024
      - both, 1.1
      - clean ``make signoff`` with the release bars, stopped twice before its sign-off runs
@@ -335,17 +335,56 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - ``--record`` is refused in a release run; the top's recorded power left out the partitions
      - ``eco-1.1.rst``
    * - eco-1.1
-     - 89d64cf
+     - 54d7cb1
      - both, 1.1
-     - functional ECO on the routed 1.0 layouts, both netlists proved equal to the changed synthesis
-     - +8.1 / +55.3
+     - functional ECO on the routed 1.0 layouts, only the touched nets routed again (neighbours held), both netlists
+       proved equal to the changed synthesis; first built at 89d64cf with the neighbours free (166 / 12 added)
+     - +8.5 / +21.5
      - 0
-     - +8.0 / +7.2
+     - +8.0 / +7.1
      - 0
      - 0
-     - 166 / 12 added, 107 / 13 removed
+     - 176 / 13 added, 107 / 14 removed
      - outlines, pins, placement and clock trees of 1.0
      - ``eco-1.1.rst``
+   * - signoff-part-eco-03
+     - 54d7cb1
+     - ``pme_part`` 1.1
+     - whole sign-off run with ``--record``, passed (29 checks)
+     - +9.1
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 176 added, 107 removed, none moved or resized, 505 nets routed again (bound 653)
+     - ``[frozen]`` kept, goals met, drop 0.21%
+     - ``eco-1.1.rst``
+   * - signoff-top-eco-03
+     - 54d7cb1
+     - ``pme_top`` 1.1
+     - whole sign-off run with ``--record``, 29 checks passed, every bound met; ``goals`` failed only on the stale
+       pending row of signoff-top-eco-02, removed in 7f9e7f7
+     - +31.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13 added, 14 removed, none moved or resized, 67 nets routed again (bound 75)
+     - ``[frozen]`` kept, drop 1.08%, power 209.3 mW
+     - ``eco-1.1.rst``
+   * - release-1.1
+     - 7f9e7f7
+     - both, 1.1
+     - clean ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on an empty build, SIGNOFF PASS at both 1.1 levels
+       (30 and 31 checks) and every own check passed; 2 h 27 min
+     - +9.1 / +31.3
+     - 0
+     - +7.9 / +7.2
+     - 0
+     - 0
+     - 176 / 13 added, 107 / 14 removed
+     - GDS, DEF and netlists equal the working build's; 1.0 GDS equal release-1.0's
+     - ``release-1.1.rst``
 
 RTL freeze
 ----------
