@@ -129,7 +129,7 @@ held net would be given back to the router only for a violation that names it an
 Timing on the patched layout
 ----------------------------
 
-The held wires make the patch's nets longer than a free route would, since they go round the wiring that stays. The
+The held wires can make the patch's nets longer than a free route would, since they go round the wiring that stays. The
 partition's first extraction read setup -18.8 ps at SS on engine 3's clock gate enable: a path from a pool register
 through the head's enable logic, whose last released gate (``NAND3x2``) now drives 14.7 fF to the new ``OR2x4`` and on to
 the gate. The top's read -57.4 ps at ``u_csr.rdata_q[1]``: from a bank macro's read data through four of the new cells,
