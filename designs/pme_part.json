@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=tables",
+      "+test=tables,revision",
       "+test=backpressure",
       "+test=flows",
       "+test=selfhit",

@@ -5,8 +5,9 @@ package pme_model_pkg;
   localparam int WALK_SPAN = 240;
   localparam int HIT_QUEUE_DEPTH = 4;
 
-  localparam logic [31:0] ID_VALUE = 32'h504d_4501;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1504_d001;
+  // revision 2 (release 1.1)
+  localparam logic [31:0] ID_VALUE = 32'h504d_4502;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2504_d001;
 
   typedef byte unsigned byte_queue_t[$];
 
@@ -82,7 +83,12 @@ package pme_model_pkg;
     pme_chunk chunks[ENGINES][$];
     int oldest[ENGINES];
     int epoch;
+
+    // chunks flagged cut since the last core reset or WALKS_CUT write; a write that meets open chunks may come before
+    // or after a cut in flight, so the count is then not exact until the next reset or idle write
     int cut_chunks[ENGINES];
+    int cut_clears[ENGINES];
+    bit cut_exact[ENGINES];
     int last_hit[ENGINES];
     pme_chunk last_ended;
 
@@ -111,6 +117,8 @@ package pme_model_pkg;
         head_state[e] = 0;
         oldest[e] = 0;
         cut_chunks[e] = 0;
+        cut_clears[e] = 0;
+        cut_exact[e] = 1;
         last_hit[e] = -1;
       end
     endfunction
@@ -142,7 +150,16 @@ package pme_model_pkg;
       end else if (offset == 'h440) begin
         root_base[engine] = data[11:0];
         root_known[engine] = 1;
+      end else if (offset == 'h443) begin
+        cut_clear(engine);
       end
+    endfunction
+
+    // a write of any value clears WALKS_CUT
+    function void cut_clear(int engine);
+      cut_exact[engine] = open_chunks(engine) == 0;
+      cut_chunks[engine] = 0;
+      cut_clears[engine]++;
     endfunction
 
     function void reg_write(bit [15:0] addr, bit [31:0] data);
@@ -235,6 +252,7 @@ package pme_model_pkg;
         walks[e].delete();
         head_state[e] = 0;
         cut_chunks[e] = 0;
+        cut_exact[e] = 1;
         last_hit[e] = -1;
       end
       scratch = 0;
