@@ -12,7 +12,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
 FUNCTION_BUILD := $(BUILD)/eco
 
-LEVEL_STAGES := synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check \
+LEVEL_STAGES := synth floorplan scan global-place spares stitch place cts global-route route eco final gds abstract handoff ci-check \
                 netlist-check picture
 PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
@@ -32,57 +32,34 @@ ci:
 power-sources: floorplan-top
 	scripts/power_sources.py
 
-# both levels to GDS and their hand-off views, each level's whole sign-off run, then the project's own target checks on
-# the final netlists and layouts. every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release
-# applies the release bars. release 1.1 (the default) builds the 1.0 layouts, applies both functional ECOs and signs
-# off the 1.1 layouts; RELEASE=1.0 builds and signs off the 1.0 layouts alone
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-RELEASE_BUILD := $(BUILD)
-RELEASE_CONFIGS := signoff/pme_part.toml signoff/pme_top.toml
-RELEASE_HANDOFF := handoff-part handoff-top
-RELEASE_CHECKS := CHECK_RTL=rtl CHECK_REVISION=1 CHECK_DESIGN=designs/pme_top.json
-RELEASE_FROZEN :=
-else ifeq ($(RELEASE),1.1)
-RELEASE_BUILD := $(FUNCTION_BUILD)
-RELEASE_CONFIGS := signoff/pme_part_eco.toml signoff/pme_top_eco.toml
-RELEASE_HANDOFF := function-top
-RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_BUILD)/src/rtl CHECK_REVISION=2 CHECK_DESIGN=designs/pme_top_eco.json \
-	CHECK_BENCH=$(FUNCTION_BUILD)/src
-RELEASE_FROZEN := pme_part pme_top
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
-FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.def \
-	CHECK_GATING_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v \
-	CHECK_SCAN_NETLIST_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v \
-	CHECK_SCAN_CHAINS_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/scan_chains.tsv \
-	CHECK_TEST_NETLIST_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v) \
-	CHECK_PART_VIEWS=$(RELEASE_BUILD)/pme_part/abstract CHECK_OUT=$(RELEASE_BUILD)/checks $(RELEASE_CHECKS)
+# both levels to GDS with their spare cells and hand-off views, each level's whole sign-off run, then the project's own
+# target checks on the final netlists and layouts. every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release applies the release bars. releases 1.0 and 1.1 are built from their own commits
+FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.def \
+	CHECK_GATING_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v \
+	CHECK_SCAN_NETLIST_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v \
+	CHECK_TEST_NETLIST_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v)
 lower = $(subst PART,part,$(subst TOP,top,$(1)))
 SIGNOFF_FLAGS ?=
-signoff: $(RELEASE_HANDOFF)
+signoff: handoff-part handoff-top
 	@status=0; \
 	scripts/power_sources.py --check || status=1; \
-	for level in $(RELEASE_FROZEN); do \
-		scripts/frozen_except.py --check --removed $(FUNCTION_BUILD)/$$level/function/removed.txt \
-			--cones $(FUNCTION_BUILD)/$$level/function/cones.txt \
-			--config signoff/$${level}_eco.toml || status=1; \
-	done; \
-	for config in $(RELEASE_CONFIGS); do \
+	for config in signoff/pme_part.toml signoff/pme_top.toml; do \
 		signoff run $$config $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-test-netlist $(FINAL_CHECKS) || status=1; \
-	for check in check-flat-timing check-power check-ir; do \
-		$(MAKE) --no-print-directory $$check $(FINAL_CHECKS) CHECK_BUILD=$(RELEASE_BUILD) || status=1; \
+	for check in check-spares check-flat-timing check-power check-ir; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-# release 1.1: the released RTL and bench with the patches of eco/ applied, in a copy
-FUNCTION_PATCHES := eco/rtl.patch eco/bench.patch
+# a functional change as an ECO on the released layouts: the patches of eco/ applied to a copy of the sources. release
+# 1.2 carries no patch
+FUNCTION_PATCHES := $(wildcard eco/*.patch)
 eco-sources: $(FUNCTION_BUILD)/src/patched
 $(FUNCTION_BUILD)/src/patched: $(FUNCTION_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
+	@test -n "$(FUNCTION_PATCHES)" || { echo "eco-sources: eco/ holds no patch"; exit 1; }
 	@rm -rf $(FUNCTION_BUILD)/src && mkdir -p $(FUNCTION_BUILD)/src
 	@cp -r rtl tb model $(FUNCTION_BUILD)/src/
 	@cd $(FUNCTION_BUILD)/src && for patch in $(abspath $(FUNCTION_PATCHES)); do \
@@ -111,14 +88,15 @@ $(TOP_TARGETS): abstract-part gds-part
 check-floorplan: check-floorplan-part check-floorplan-top
 
 # the cells that each functional ECO removed, into the except list of its sign-off configuration
+# (signoff/LEVEL_eco.toml, written with the change)
 frozen-except: function-top
 	@for level in pme_part pme_top; do \
 		scripts/frozen_except.py --removed $(FUNCTION_BUILD)/$$level/function/removed.txt \
 			--cones $(FUNCTION_BUILD)/$$level/function/cones.txt --config signoff/$${level}_eco.toml; \
 	done
 
-# the views handed to chip integration, for the top and for the partition inside it, of the release that RELEASE names
-handoff: $(RELEASE_HANDOFF)
+# the views handed to chip integration, for the top and for the partition inside it
+handoff: handoff-part handoff-top
 
 check-floorplan-part:
 	@$(MAKE) --no-print-directory LEVEL=pme_part check-floorplan
@@ -142,7 +120,7 @@ else
 SETTINGS ?= flow/$(LEVEL).mk
 include $(SETTINGS)
 
-.PHONY: synth floorplan scan global-place stitch place cts global-route route eco final gds abstract handoff ci-check check-floorplan \
+.PHONY: synth floorplan scan global-place spares spare-check spare-picture stitch place cts global-route route eco final gds abstract handoff ci-check check-floorplan \
         netlist-check equivalence early picture tcl function function-proof function-picture FORCE
 
 B := $(BUILD)/$(LEVEL)
@@ -175,6 +153,7 @@ synth: $(B)/synth/synth.v
 floorplan: $(B)/floorplan.odb
 scan: $(B)/scan.odb
 global-place: $(B)/global_place.odb
+spares: $(B)/spares.odb
 stitch: $(B)/stitched.odb
 place: $(B)/place.odb
 
@@ -198,7 +177,13 @@ $(B)/sums/global_place: $(B)/scan.odb FORCE
 $(B)/global_place.odb: $(B)/sums/global_place
 	$(call run,global_place,$(PNR) flow/global_place.tcl)
 
-$(B)/sums/stitched: $(B)/global_place.odb FORCE
+# spare cells on a grid over the globally placed registers, fixed, with their inputs tied and their outputs open
+$(B)/sums/spares: $(B)/global_place.odb FORCE
+	$(call checksum,$^ $(STAGE_SCRIPTS) flow/spares.tcl,SPARE_% FP_MACRO_HALO $(STAGE_VARS))
+$(B)/spares.odb: $(B)/sums/spares
+	$(call run,spares,$(PNR) flow/spares.tcl)
+
+$(B)/sums/stitched: $(B)/spares.odb FORCE
 	$(call checksum,$^ $(STAGE_SCRIPTS) flow/scan_stitch.tcl,SCAN_% $(STAGE_VARS))
 $(B)/stitched.odb: $(B)/sums/stitched
 	$(call run,scan_stitch,$(PNR) flow/scan_stitch.tcl)
@@ -298,11 +283,21 @@ $(B)/sums/handoff: $(B)/final.odb $(B)/final.gds $(B)/abstract/$(DESIGN).lef FOR
 	$(call checksum,$^ $(B)/final.spef $(STAGE_SCRIPTS) flow/handoff.tcl,RCX_RULES $(STAGE_VARS))
 $(B)/handoff/$(DESIGN)_%.sdc: $(B)/sums/handoff
 	$(call run,handoff_$*,SIGNOFF_MODE=$* $(PNR) flow/handoff.tcl)
-$(B)/handoff/$(DESIGN).gds: $(addprefix $(B)/handoff/$(DESIGN)_,func.sdc shift.sdc bist.sdc)
+$(B)/handoff/$(DESIGN).gds: $(addprefix $(B)/handoff/$(DESIGN)_,func.sdc shift.sdc bist.sdc) scripts/check_spares.py
+	@$(MAKE) --no-print-directory spare-check CHECK_SPARES_LIST=$(B)/handoff/$(DESIGN)_spares.tsv > $(B)/logs/handoff_spares.log
 	cp $(B)/final.gds $@
 	cp $(B)/abstract/$(DESIGN).lef $(B)/abstract/$(DESIGN)_*.lib $(B)/handoff/
 
 # checks
+CHECK_SPARES_DEF ?= $(B)/final.def
+CHECK_SPARES_LIST ?=
+spare-check: $(CHECK_SPARES_DEF)
+	@scripts/check_spares.py --level $(LEVEL) --def $(CHECK_SPARES_DEF) --lef $(CELL_LEFS) --prefix $(SPARE_PREFIX) \
+		--cells "$(SPARE_CELLS)" --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) --tie-fanout $(SPARE_TIE_FANOUT) \
+		--groups-report $(B)/reports/spare_groups.rpt --stage-def $(B)/spares.def --macro-lef $(MACRO_LEFS) \
+		--halo $(FP_MACRO_HALO) --reach $(CHECK_SPARE_REACH) \
+		--hot-reach $(CHECK_SPARE_HOT_REACH) --hot $(foreach pattern,$(SPARE_HOT),'$(pattern)') $(if $(CHECK_SPARES_LIST),--list $(CHECK_SPARES_LIST))
+
 CHECK_STAGE ?= stitched
 ci-check: $(B)/$(CHECK_STAGE).odb
 	$(call run,ci_check,STAGE=$(CHECK_STAGE) $(PNR) scripts/check_placed.tcl)
@@ -336,6 +331,11 @@ function-picture: $(B)/final.def
 		PICTURE_PREFIX=$(FUNCTION_PREFIX) PICTURE_PNG=$(abspath $(B))/function.png \
 		PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(LAYOUT_SCRIPT) scripts/eco_picture.py
 
+# the placed level with its spare groups marked; the partition's is committed as runs/spares-1.2.png
+spare-picture: $(B)/place.def
+	PICTURE_DEF=$(B)/place.def PICTURE_PREFIX=$(SPARE_PREFIX) PICTURE_PNG=$(abspath $(B))/spares.png \
+		PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(LAYOUT_SCRIPT) scripts/spare_picture.py
+
 # runs a script of one's own in the level's settings: make LEVEL=pme_part tcl TCL=file.tcl
 tcl:
 	$(PNR) $(TCL)
@@ -360,7 +360,8 @@ CHECK_SCAN_CHAINS_TOP ?= $(BUILD)/pme_top/scan_chains.tsv
 CHECK_RTL ?= rtl
 CHECK_OUT ?= $(BUILD)/checks
 CHECK_BUILD ?= $(BUILD)
-CHECK_REVISION ?= 1
+CHECK_REVISION ?= 2
+spare_prefix = $(shell sed -n 's/^export SPARE_PREFIX := //p' flow/$(1).mk)
 CHECK_DESIGN ?= designs/pme_top.json
 CHECK_BENCH ?= .
 
@@ -373,14 +374,16 @@ check-targets:
 
 check-slvt:
 	@status=0; \
-	scripts/check_slvt.py --level pme_part $(CHECK_SLVT_PART) || status=1; \
-	scripts/check_slvt.py --level pme_top $(CHECK_SLVT_TOP) || status=1; \
+	scripts/check_slvt.py --level pme_part --spare-prefix $(call spare_prefix,pme_part) $(CHECK_SLVT_PART) || status=1; \
+	scripts/check_slvt.py --level pme_top --spare-prefix $(call spare_prefix,pme_top) $(CHECK_SLVT_TOP) || status=1; \
 	exit $$status
 
 check-gating:
 	@status=0; \
-	scripts/check_gating.py --level pme_part $(CHECK_GATING_PART) --lef $(CELL_LEFS) || status=1; \
-	scripts/check_gating.py --level pme_top $(CHECK_GATING_TOP) --lef $(CELL_LEFS) || status=1; \
+	scripts/check_gating.py --level pme_part --spare-prefix $(call spare_prefix,pme_part) $(CHECK_GATING_PART) \
+		--lef $(CELL_LEFS) || status=1; \
+	scripts/check_gating.py --level pme_top --spare-prefix $(call spare_prefix,pme_top) $(CHECK_GATING_TOP) \
+		--lef $(CELL_LEFS) || status=1; \
 	exit $$status
 
 check-reset4:
@@ -390,15 +393,25 @@ check-scan:
 	@status=0; \
 	scripts/check_scan.py --level pme_part --netlist $(CHECK_SCAN_NETLIST_PART) --chains $(CHECK_SCAN_CHAINS_PART) \
 		--cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v --out $(CHECK_OUT)/scan/pme_part \
+		--spare-prefix $(call spare_prefix,pme_part) \
 		|| status=1; \
 	scripts/check_scan.py --level pme_top --netlist $(CHECK_SCAN_NETLIST_TOP) --chains $(CHECK_SCAN_CHAINS_TOP) \
 		--block-netlist $(CHECK_SCAN_NETLIST_PART) --block-chains $(CHECK_SCAN_CHAINS_PART) \
 		--cell-models $(KIT_DIR)/verilog/stdcell --macro-models tb/macros/*.v --out $(CHECK_OUT)/scan/pme_top \
+		--spare-prefix $(call spare_prefix,pme_top) \
 		|| status=1; \
 	exit $$status
 
 check-idle-enables:
 	@CHECK_OUT=$(CHECK_OUT)/idle scripts/check_idle_enables.sh $(CHECK_RTL)
+
+# the spares of each final layout against the plan: kinds and groups, tied inputs, open outputs and their reach
+.PHONY: check-spares
+check-spares:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=pme_part spare-check || status=1; \
+	$(MAKE) --no-print-directory LEVEL=pme_top spare-check || status=1; \
+	exit $$status
 
 # the test access port and the memory BIST through the final netlists, the partition's in each of its instances
 .PHONY: check-test-netlist

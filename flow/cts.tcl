@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # a gate drives the whole tree below it, and the single-drive cell that synthesis maps costs a buffer level and about
 # 40 ps at SS. gates on the clock itself take CTS_FIRST_GATE_CELL, gates behind another gate CTS_GATE_CELL.
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
     set behind [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
     $inst swapMaster [[ord::get_db] findMaster [expr {$behind ? $::env(CTS_GATE_CELL) : $::env(CTS_FIRST_GATE_CELL)}]]

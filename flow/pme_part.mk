@@ -72,6 +72,28 @@ export PLACE_DENSITY := 0.62
 export PLACE_SEED := 1
 export PLACE_SETUP_MARGIN := 0
 
+# spare cells (doc/plan.rst, Spare cells): groups of the kinds below on a grid over the globally placed registers, so
+# that a later fix can be made in the metal layers alone. every register has a group centre within SPARE_REACH um, and
+# one that late fixes are likeliest to touch within SPARE_HOT_REACH um
+export SPARE_PREFIX := spare_p
+export SPARE_CELLS := inv INVx2_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 2 nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 2 \
+	and2 AND2x2_ASAP7_75t_R 1 or2 OR2x2_ASAP7_75t_R 1 aoi21 AOI21x1_ASAP7_75t_R 1 oai21 OAI21x1_ASAP7_75t_R 1 \
+	ao22 AO22x1_ASAP7_75t_R 1 xor2 XOR2x1_ASAP7_75t_R 1 dff DFFHQNx1_ASAP7_75t_R 2 icg ICGx1_ASAP7_75t_R 1
+export SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH := TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT := 10
+export SPARE_GROUP_WIDTH := 3.24
+export SPARE_GROUP_ROWS := 4
+export SPARE_PITCH := 4.32
+export SPARE_REGISTER_CELLS := ^(SDFH|DFF)
+export SPARE_REACH := 30
+export SPARE_HOT_REACH := 20
+export SPARE_HOT := *state_q* *valid_q* *count_q* *credit* *busy_q* *runnable_q* *phase_q* *cut_q* u_csr.* u_match.* \
+	node_rsp_* cfg_*_q*
+# the plan's reach, judged on the final layout, where the registers have moved in legalization and repair
+export CHECK_SPARE_REACH := 35
+export CHECK_SPARE_HOT_REACH := 25
+
 # functional change on the routed layout (release 1.1): names of the cells and nets that it adds
 export FUNCTION_PREFIX := rev2
 
@@ -120,8 +142,9 @@ export ROUTE_CASE_PORTS := scan_en test_mode bist_en
 export ROUTE_SLEW_MARGIN := 20
 
 # repair on the routed layout
-# the routed layout is repaired once more on its extracted wires, with the same margins as at global routing
-export ECO_SETUP_MARGIN := 0
+# the routed layout is repaired once more on its extracted wires. setup is repaired to 35 ps, so that the partition
+# keeps the 25 ps that release 1.2 asks at SS alone and flat, where its paths read up to a few ps worse
+export ECO_SETUP_MARGIN := 35
 export ECO_HOLD_MARGIN := 5
 # SLVT cells with the most setup slack go back to LVT on the routed layout, down to this share of the cells (%)
 export ECO_VT_SHARE := 26

@@ -90,6 +90,27 @@ export SCAN_SYNC_FIRST := *meta_q*
 export PLACE_DENSITY := 0.55
 export PLACE_SEED := 1
 export PLACE_SETUP_MARGIN := 0
+
+# spare cells (doc/plan.rst, Spare cells): groups of the kinds below on a grid over the globally placed registers, so
+# that a later fix can be made in the metal layers alone. every register has a group centre within SPARE_REACH um, and
+# one that late fixes are likeliest to touch within SPARE_HOT_REACH um
+export SPARE_PREFIX := spare_t
+export SPARE_CELLS := inv INVx2_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 2 nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 2 \
+	and2 AND2x2_ASAP7_75t_R 1 or2 OR2x2_ASAP7_75t_R 1 aoi21 AOI21x1_ASAP7_75t_R 1 oai21 OAI21x1_ASAP7_75t_R 1 \
+	ao22 AO22x1_ASAP7_75t_R 1 xor2 XOR2x1_ASAP7_75t_R 1 dff DFFHQNx1_ASAP7_75t_R 2 icg ICGx1_ASAP7_75t_R 1
+export SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH := TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT := 10
+export SPARE_GROUP_WIDTH := 3.24
+export SPARE_GROUP_ROWS := 4
+export SPARE_PITCH := 4.32
+export SPARE_REGISTER_CELLS := ^(SDFH|DFF)
+export SPARE_REACH := 40
+export SPARE_HOT_REACH := 25
+export SPARE_HOT := u_match_merge.* u_csr.* u_tap.* u_reg_bridge.* u_node_xbar.* *state_q* *valid_q*
+# the plan's reach, judged on the final layout, where the registers have moved in legalization and repair
+export CHECK_SPARE_REACH := 45
+export CHECK_SPARE_HOT_REACH := 30
 export ABSTRACT_SOURCE := final
 
 # clock tree

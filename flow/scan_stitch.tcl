@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-load_design $results/global_place.odb
+load_design $results/spares.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--limit-pct", type=float, default=90.0)
     parser.add_argument("--lef", nargs="+", required=True, type=pathlib.Path, help="cell LEFs, for pin directions")
+    parser.add_argument("--spare-prefix", required=True, help="names of the spare cells, whose flops are listed apart")
     parser.add_argument("design", type=pathlib.Path, help="placed or routed Verilog netlist, or its DEF")
     args = parser.parse_args()
 
@@ -71,8 +72,11 @@ def main():
 
     sources = collections.Counter()
     examples = {}
+    # spare flops have their clock tied off until a fix uses them, so they are neither gated nor ungated flops
+    spares = set(instance for instance, master in design.masters.items()
+                    if FLOP.match(master) and instance.lstrip("\\").startswith(args.spare_prefix))
     for instance, master in design.masters.items():
-        if FLOP.match(master):
+        if FLOP.match(master) and instance not in spares:
             if master not in directions:
                 fail(f"no LEF view of {master}")
             source = clock_source(instance)
@@ -90,7 +94,7 @@ def main():
                        for source, count in sorted(sources.items()) if source != "clock gate")
     verdict = "PASS" if share >= args.limit_pct else "FAIL"
     print(f"{verdict} check-gating {args.level}: {share:.1f}% of {flops:,} flops behind clock gates "
-          f"(limit {args.limit_pct:g}%; ungated: {others or 'none'}) from {args.design}")
+          f"(limit {args.limit_pct:g}%; ungated: {others or 'none'}; {len(spares)} spare flops apart) from {args.design}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -18,6 +18,9 @@ def fail(level, text):
     sys.exit(1)
 
 
+CHAINED = set()
+
+
 def read_chains(level, path):
     if not path.is_file():
         fail(level, f"no chain table {path}")
@@ -31,6 +34,7 @@ def read_chains(level, path):
             if len(fields) != 4 or not fields[0].isdigit() or not fields[2].isdigit():
                 fail(level, f"{path}:{number}: unparsed line")
             chains[int(fields[0])].append((int(fields[2]), fields[3]))
+            CHAINED.add(fields[3])
     for chain, flops in chains.items():
         positions = sorted(position for position, _ in flops)
         if positions != list(range(len(flops))):
@@ -50,6 +54,7 @@ def main():
     parser.add_argument("--cell-models", required=True, type=pathlib.Path, help="folder of the kit's cell models")
     parser.add_argument("--macro-models", nargs="+", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--spare-prefix", required=True, help="names of the spare cells, whose flops stay out of the chains")
     args = parser.parse_args()
     level = args.level
 
@@ -71,6 +76,14 @@ def main():
     for path in sources + args.macro_models:
         if not path.is_file():
             fail(level, f"no {path}")
+    # spare flops stand outside the chains until a fix uses them
+    spares = sorted(set(re.findall(rf"^\s*(?:DFF|SDF)\w+\s+\\?({re.escape(args.spare_prefix)}\w+)",
+                                   args.netlist.read_text(), re.M)))
+    if not spares:
+        fail(level, f"no spare flops named {args.spare_prefix}* in {args.netlist}")
+    chained = [name for name in spares if name in CHAINED]
+    if chained:
+        fail(level, f"spare flops in a chain: {chained[:4]}")
     empty = [port for port, length in enumerate(lengths) if length == 0]
     if empty:
         fail(level, f"scan ports {empty} have no chain")
@@ -126,7 +139,8 @@ def main():
         if result.returncode != 0 or verdict != "BENCH PASS":
             problems.append(f"simulation ended with exit {result.returncode} and '{verdict}'")
         fail(level, f"{summary}; {'; '.join(problems)}; log {log_path}")
-    print(f"PASS check-scan {level}: {summary} from {args.netlist}")
+    print(f"PASS check-scan {level}: {summary}; {len(spares)} spare flops outside the chains "
+          f"({spares[0]} to {spares[-1]}) from {args.netlist}")
 
 
 if __name__ == "__main__":

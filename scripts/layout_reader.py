@@ -1,9 +1,14 @@
+import collections
 import gzip
 import re
 
 STANDARD_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},.;:=#]|\S")
+PLACEMENT_STATUS = ("PLACED", "FIXED", "COVER", "UNPLACED")
+
+Cell = collections.namedtuple("Cell", "width height uses")
+Place = collections.namedtuple("Place", "status x y orientation")
 
 
 class ReadError(Exception):
@@ -57,6 +62,34 @@ def read_lef_directions(paths):
     return directions
 
 
+def read_lef_cells(paths):
+    cells = {}
+    for path in paths:
+        master = pin = None
+        with open_text(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    master, pin = words[1], None
+                    cells[master] = Cell(None, None, {})
+                elif words[0] == "SIZE" and master and not pin and len(words) > 3 and words[2] == "BY":
+                    cells[master] = cells[master]._replace(width=float(words[1]), height=float(words[3]))
+                elif words[0] == "PIN" and master and len(words) > 1:
+                    pin = words[1]
+                    cells[master].uses[pin] = "SIGNAL"
+                elif words[0] == "USE" and master and pin and len(words) > 1:
+                    cells[master].uses[pin] = words[1].rstrip(";").upper()
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == master:
+                    master = pin = None
+    if not cells:
+        raise ReadError(f"no cells in {' '.join(map(str, paths))}")
+    return cells
+
+
 def def_statements(lines, section, expected):
     text = []
     count = 0
@@ -106,6 +139,35 @@ def read_def(path):
     if seen != {"COMPONENTS", "NETS", "PINS"}:
         raise ReadError(f"{path}: sections {sorted(seen)} found, COMPONENTS, PINS and NETS needed")
     return design
+
+
+def read_def_places(path):
+    units = None
+    places = {}
+    seen = False
+    with open_text(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) > 3:
+                units = int(words[3])
+            if len(words) < 2 or words[0] != "COMPONENTS":
+                continue
+            seen = True
+            for statement in def_statements(lines, "COMPONENTS", int(words[1])):
+                tokens = statement.rstrip(";").split()
+                found = [index for index in range(3, len(tokens))
+                         if tokens[index] in PLACEMENT_STATUS and tokens[index - 1] == "+"]
+                if not found or tokens[found[0]] == "UNPLACED":
+                    places[tokens[1]] = Place("UNPLACED", None, None, None)
+                    continue
+                index = found[0]
+                if len(tokens) < index + 6 or tokens[index + 1] != "(" or tokens[index + 4] != ")":
+                    raise ReadError(f"COMPONENTS: unparsed placement '{statement[:80]}'")
+                places[tokens[1]] = Place(tokens[index], int(tokens[index + 2]), int(tokens[index + 3]),
+                                          tokens[index + 5])
+    if units is None or not seen:
+        raise ReadError(f"{path}: no {'UNITS DISTANCE MICRONS' if units is None else 'COMPONENTS'}")
+    return units, places
 
 
 class Tokens:
