@@ -189,7 +189,12 @@ set grouped [llength [lsort -unique [concat {*}[dict values $groups]]]]
 if {$total != $ports || $grouped != $ports} {
     error "floorplan: pin groups hold $total pins, $grouped of them apart, for $ports ports"
 }
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance $margin
+# from release 1.2 the pins stand where release 1.0 put them, so that the partition's abstract does not change
+if {$::env(PIN_TABLE) ne ""} {
+    place_table_pins $::env(PIN_TABLE)
+} else {
+    place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance $margin
+}
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

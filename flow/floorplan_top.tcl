@@ -177,7 +177,13 @@ set ports [llength [get_ports *]]
 if {$placed != $ports} {
     error "floorplan: pin groups hold $placed pins for $ports ports"
 }
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance $edge_margin
+# from release 1.2 the pins stand where release 1.0 put them, so that the top's abstract does not change. the clock
+# pin is placed again below, between the straps
+if {$::env(PIN_TABLE) ne ""} {
+    place_table_pins $::env(PIN_TABLE)
+} else {
+    place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance $edge_margin
+}
 
 # bumps
 # one array at BUMP_PITCH, centred on the die, with VDD and VSS alternating in a checkerboard. the M8 and M9 straps

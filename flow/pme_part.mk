@@ -38,6 +38,8 @@ export PIN_GROUP_node := node_*
 export PIN_GROUP_match := match_*
 export PIN_SIDE := right
 export PIN_EDGE_MARGIN := 2
+# every pin where release 1.0 put it (scripts/pin_table.py from the released abstract)
+export PIN_TABLE := flow/pins/pme_part.tsv
 export PIN_LAYER_H := M4
 export PIN_LAYER_V := M5
 

@@ -44,6 +44,8 @@ export PIN_CLOCK := clk
 export PIN_CLOCK_LAYER := M7
 export PIN_CLOCK_GAP := 4
 export PIN_EDGE_MARGIN := 2
+# every pin where release 1.0 put it (scripts/pin_table.py from the released abstract)
+export PIN_TABLE := flow/pins/pme_top.tsv
 export PIN_LAYER_H := M4 M6
 export PIN_LAYER_V := M5 M7
 
