@@ -226,13 +226,15 @@ $(B)/eco.odb: $(B)/sums/eco
 FINAL_FROM := $(if $(FUNCTION_START),function,eco)
 FINAL_SCRIPT := $(if $(FUNCTION_START),flow/function_final.tcl,flow/final.tcl)
 $(B)/sums/final: $(B)/$(FINAL_FROM).odb FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) $(FINAL_SCRIPT) flow/extract.tcl,FILL_% EXTRACT RCX_RULES $(STAGE_VARS))
+	$(call checksum,$^ $(STAGE_SCRIPTS) $(FINAL_SCRIPT) flow/extract.tcl,FILL_% EXTRACT RCX_RULES $(if $(FUNCTION_START),FUNCTION_METAL_ONLY) \
+		$(STAGE_VARS))
 $(B)/final.odb: $(B)/sums/final
 	$(call run,final,$(POST_CTS) $(PNR) $(FINAL_SCRIPT))
 
-# release 1.1: the changed cones of the changed RTL's synthesis put into the routed 1.0 layout of FUNCTION_START, placed
-# and routed with every start cell held, then repaired on the new cells alone. the final stage then fills the layout
-# and writes its reports as for 1.0
+# a functional change on the routed layout of FUNCTION_START: the changed cones of the changed RTL's synthesis go onto
+# the nearest free spares with FUNCTION_METAL_ONLY = 1, so that only wires change, or into new cells placed with every
+# start cell held and repaired alone (release 1.1). only the touched nets are routed again. the final stage then fills
+# the layout, unless the change is metal-only, and writes its reports as for a new layout
 function: $(B)/function.odb
 function-proof: $(B)/function.odb
 	$(call run,function_proof,$(EQUIV_NETLISTS) $(B))
@@ -250,7 +252,7 @@ export PIN_REACH_TRIES := 8
 export PIN_REACH_MOVE := 2
 $(B)/sums/function_patch: $(B)/function/patch.tcl FORCE
 	$(call checksum,$^ $(FUNCTION_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl flow/route_held.tcl,ROUTE_CLOCK_LAYERS \
-		%_ROUTING_LAYER PIN_REACH_% $(STAGE_VARS))
+		%_ROUTING_LAYER PIN_REACH_% FUNCTION_METAL_ONLY SPARE_PREFIX $(STAGE_VARS))
 # the scan chains and the bump array are the released layout's
 $(B)/function_patch.odb: $(B)/sums/function_patch
 	@cp $(wildcard $(FUNCTION_START)/scan_chains.tsv $(FUNCTION_START)/bumps.tsv) $(B)/

@@ -74,7 +74,11 @@ proc eco_port {port name} {
     lappend endpoints $port
 }
 
-remove_fillers
+# a metal-only change keeps every cell and the fill in place
+set metal_only $::env(FUNCTION_METAL_ONLY)
+if {!$metal_only} {
+    remove_fillers
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(ROUTE_CLOCK_LAYERS)
 global_route -start_incremental
 source $patch/patch.tcl
@@ -112,7 +116,23 @@ proc dead {inst} {
     return 1
 }
 
+# a metal-only change cannot remove a cell: dead gates stay in place, driving nothing, and are listed
 set removed {}
+if {$metal_only} {
+    set dead_kept {}
+    foreach net $left {
+        if {[catch {$net getName}]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [dead [$driver getInst]]} {
+            lappend dead_kept "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"
+        }
+    }
+    set file [open $patch/dead_kept.txt w]
+    puts $file [join [lsort -unique $dead_kept] \n]
+    close $file
+    puts "function: [llength [lsort -unique $dead_kept]] dead cells kept in place"
+    set left {}
+}
 while {[llength $left]} {
     set net [lindex $left 0]
     set left [lrange $left 1 end]
@@ -151,13 +171,106 @@ dict for {name net} $touched {
 }
 global_connect
 
-# placement
-# each new cell starts at the middle of the cells that it connects, and is then legalized into free sites with
-# every start cell locked, so that none moves
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# spares
+# in a metal-only change each new cell's function goes onto the nearest free spare of the same function (the cell's
+# name without its drive and flavour), whose pins take the new cell's nets and leave their tie net. the new cell goes,
+# so no cell is added, moved or removed
+proc function_of {master} {
+    regsub {x[0-9p]+(DC)?_ASAP7_75t_(R|L|SL)$} $master "" kind
+    return $kind
+}
+if {$metal_only} {
+    set free [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            dict lappend free [function_of $master] $inst
+        }
+    }
+    set new_names [dict create]
+    foreach inst $new_cells {
+        dict set new_names [$inst getName] 1
+    }
+    set mapped {}
+    foreach inst $new_cells {
+        set kind [function_of [[$inst getMaster] getName]]
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $new_names [$neighbour getName]] || ![$neighbour isPlaced]} continue
+                lassign [centre $neighbour] x y
+                set xs [expr {$xs + $x}]
+                set ys [expr {$ys + $y}]
+                incr count
+            }
+        }
+        if {!$count || ![dict exists $free $kind] || ![llength [dict get $free $kind]]} {
+            error "function: no free spare $kind within reach of [$inst getName]"
+        }
+        set x [expr {$xs / $count}]
+        set y [expr {$ys / $count}]
+        set best ""
+        foreach spare [dict get $free $kind] {
+            lassign [centre $spare] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $spare
+                set best_distance $distance
+            }
+        }
+        dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+        $best setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set target [$best findITerm [[$iterm getMTerm] getName]]
+            if {$target eq "NULL"} {
+                error "function: spare [$best getName] has no pin [[$iterm getMTerm] getName]"
+            }
+            set old [$target getNet]
+            if {$old ne "NULL"} {
+                $old setDoNotTouch 0
+                $target disconnect
+                $old setDoNotTouch 1
+                dict set touched [$old getName] $old
+            }
+            $iterm disconnect
+            $target connect $net
+            dict set touched [$net getName] $net
+        }
+        $best setDoNotTouch 1
+        lappend mapped [format "%s %s %s %.1f" [$inst getName] [[$inst getMaster] getName] [$best getName] \
+            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        odb::dbInst_destroy $inst
+    }
+    set file [open $patch/spares_used.txt w]
+    puts $file [join $mapped \n]
+    close $file
+    puts "function: [llength $mapped] new cells put onto spares"
+    set new_cells {}
+}
+
+# placement
+# each new cell starts at the middle of the cells that it connects, and is then legalized into free sites with
+# every start cell locked, so that none moves
 
 set new_names [dict create]
 foreach inst $new_cells {
@@ -190,7 +303,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 
-place_only $new_names
+if {[llength $new_cells]} {
+    place_only $new_names
+}
 check_placement -verbose
 
 # routing

@@ -2,8 +2,10 @@ source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design $results/function.odb
 
-# fill
-filler_placement $::env(FILL_CELLS)
+# fill, which a metal-only change keeps as it was
+if {!$::env(FUNCTION_METAL_ONLY)} {
+    filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 

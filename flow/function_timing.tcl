@@ -73,6 +73,11 @@ for {set round 1} {$round <= $::env(PATCH_ROUNDS)} {incr round} {
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts "function: round $round starts at setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
     if {$setup >= $::env(PATCH_SETUP_MARGIN) && $hold >= $::env(PATCH_HOLD_MARGIN)} break
+    # repair would add cells, which a metal-only change cannot: its misses stand for sign-off to judge
+    if {$::env(FUNCTION_METAL_ONLY)} {
+        puts "function: metal-only change, no repair"
+        break
+    }
     lappend rerouted {*}[function_round $round $setup $hold]
 }
 set file [open $results/function/timing_rerouted.txt w]

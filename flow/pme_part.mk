@@ -98,6 +98,8 @@ export CHECK_SPARE_HOT_REACH := 25
 
 # functional change on the routed layout (release 1.1): names of the cells and nets that it adds
 export FUNCTION_PREFIX := rev2
+# the change after release 1.2 is made in the metal layers alone: the patch's cells go onto the spares
+export FUNCTION_METAL_ONLY := 1
 
 # repair after the functional patch (release 1.1). the patch's nets are routed around held wires, so they run longer
 # than on a free layout; setup keeps 5 ps in hand over the flow's timer, which reads within 0.3 ps of sign-off here

@@ -170,6 +170,8 @@ export ECO_ROUNDS := 6
 
 # functional change on the routed layout (release 1.1): names of the cells and nets that it adds
 export FUNCTION_PREFIX := rev2
+# the change after release 1.2 is made in the metal layers alone: the patch's cells go onto the spares
+export FUNCTION_METAL_ONLY := 1
 
 # repair after the functional patch (release 1.1), with the margins of the 1.0 repair
 export PATCH_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
