@@ -163,7 +163,7 @@ $(B)/synth/synth.v: $(B)/sums/synth
 	$(call run,synth,SYNTH_OUT=$(B)/synth $(SYNTH))
 
 $(B)/sums/floorplan: $(B)/synth/synth.v FORCE
-	$(call checksum,$^ $(STAGE_SCRIPTS) $(BLOCK_LEFS) $(FLOORPLAN_TCL) $(PIN_TABLE),FP_% PIN_% PDN_% TAP_% BUMP_% %_ROUTING_LAYER $(STAGE_VARS))
+	$(call checksum,$^ $(STAGE_SCRIPTS) $(BLOCK_LEFS) $(FLOORPLAN_TCL) flow/pins.tcl $(PIN_TABLE),FP_% PIN_% PDN_% TAP_% BUMP_% %_ROUTING_LAYER $(STAGE_VARS))
 $(B)/floorplan.odb: $(B)/sums/floorplan
 	$(call run,floorplan,NETLIST=$(B)/synth/synth.v $(PNR) $(FLOORPLAN_TCL))
 

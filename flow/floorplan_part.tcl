@@ -191,6 +191,7 @@ if {$total != $ports || $grouped != $ports} {
 }
 # from release 1.2 the pins stand where release 1.0 put them, so that the partition's abstract does not change
 if {$::env(PIN_TABLE) ne ""} {
+    source $::env(FLOW_DIR)/pins.tcl
     place_table_pins $::env(PIN_TABLE)
 } else {
     place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance $margin

@@ -180,6 +180,7 @@ if {$placed != $ports} {
 # from release 1.2 the pins stand where release 1.0 put them, so that the top's abstract does not change. the clock
 # pin is placed again below, between the straps
 if {$::env(PIN_TABLE) ne ""} {
+    source $::env(FLOW_DIR)/pins.tcl
     place_table_pins $::env(PIN_TABLE)
 } else {
     place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance $edge_margin

@@ -72,27 +72,6 @@ proc clock_root {iterm} {
     return ""
 }
 
-# places every signal pin where a table of scripts/pin_table.py puts it, and stops on a port that the table lacks
-proc place_table_pins {path} {
-    set file [open $path]
-    set rows [split [string trim [read $file]] \n]
-    close $file
-    set placed 0
-    foreach row $rows {
-        if {[string match #* $row] || [string match pin\t* $row]} continue
-        lassign [split $row \t] name layer x y width height
-        if {[get_ports -quiet $name] eq ""} {
-            error "floorplan: $path places $name, which is no port"
-        }
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-        incr placed
-    }
-    set ports [llength [get_ports *]]
-    if {$placed != $ports} {
-        error "floorplan: $path places $placed pins for $ports ports"
-    }
-}
-
 # stops a floorplan whose macros overlap or leave the die
 proc check_macros {} {
     set block [ord::get_db_block]
