@@ -13,7 +13,7 @@ BUILD ?= build
 FUNCTION_BUILD := $(BUILD)/eco
 
 LEVEL_STAGES := synth floorplan scan global-place spares stitch place cts global-route route eco final gds abstract handoff ci-check \
-                netlist-check picture
+                netlist-check picture spare-picture spare-check
 PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 

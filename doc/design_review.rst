@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone, and a second time, on the same terms, once
 the first fixes were in. Each row gives a failing case, its severity, the fix now in ``doc/plan.rst`` and ``doc/interface.rst``
 (or the reason for none), and the bench run or flow run that covers it. Rows 13 to 18 come from the second review, rows 19
-to 22 were found while the interface was settled, rows 23 and 24 by bench probes of the RTL, and rows 27 to 30 are the
-hazards of the revision 2 change to ``WALKS_CUT``.
+to 22 were found while the interface was settled, rows 23 and 24 by bench probes of the RTL, rows 27 to 30 are the
+hazards of the revision 2 change to ``WALKS_CUT``, and rows 31 to 36 those of the spare cells of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,53 @@ hazards of the revision 2 change to ``WALKS_CUT``.
        clears the count in any case.
      - bench ``test=tables,revision``: a write held in ``rst_n``, writes in the first register-port cycle after ``rst_n``,
        ``reg_rst_n`` and ``trst_n``, each followed by forced cuts counted from 0
+   * - 31
+     - A spare flop is a clock sink. On the tree it is clocked in every cycle, skews the leaf that it joins and counts as
+       an ungated flop; marked to be kept, it stops the tree builder, which must rewire every sink; with its clock pin
+       open it floats.
+     - medium
+     - The spare flops' ``CLK`` and ``D`` are tied low in their group, so the tree builder never sees them. A fix that uses
+       one joins its ``CLK`` to the leaf net of its neighbours' gate and times that leaf again.
+     - ``make check-spares`` (every spare input on its group's tie net), the tree stage's log of run spares-1.2 (the
+       tree built with the spares in place), ``make check-flat-timing`` (36,441 ``core_clk`` sinks, as without spares)
+   * - 32
+     - Tie cells serve too many spares or lie far from them: a long tie net couples to its neighbours and a fix that frees
+       some pins leaves a long stub. A tie cell whose output nothing uses is swept away by the scan stage, which removes
+       unused ties, so the spare constant 1 is lost.
+     - low
+     - Each group has its own four ``TIELOx1`` cells with at most 10 pins each inside the group's 3.24 um rows, and its
+       ``TIEHIx1`` with its output open. The spare stage runs after the scan stage's tie sweep, and no later stage
+       removes cells.
+     - ``make check-spares`` (each tie net drives only its own group, at most 10 pins; one open ``TIEHIx1`` a group)
+   * - 33
+     - Repair, resizing or fill take a spare: timing or design repair resizes it or buffers its tie net, the legalizer
+       moves it, the tree stage resizes the spare clock gate with the design's gates, the SLVT recovery swaps its
+       flavour, or fill overlaps it.
+     - medium
+     - Spares are placed fixed and, with their tie nets, marked to be kept. The tree stage's gate sizing and the SLVT
+       recovery skip kept cells, and fill fills only free sites.
+     - ``make check-spares`` (each spare has the master and place that the spare stage gave it, in the final DEF), and
+       sign-off's placement and drc checks
+   * - 34
+     - Spare flops enter the gating and scan figures: counted as ungated flops they lower the gated share, and as flops
+       of a scanned clock outside every chain they fail the floorplan's scan check.
+     - low
+     - Spare flops are listed apart in both figures, and their tied clock keeps them out of every scanned clock.
+     - ``make check-gating`` and ``make check-scan`` lines of run release-1.2 (76 spare flops apart in a partition, 42
+       at the top), ``make check-floorplan``
+   * - 35
+     - A metal-only fix cannot reach a spare: one under a macro's halo or a placement blockage has no routing room, one
+       far from the logic that needs it makes a long wire, and one whose output pin the router cannot reach on M1 to M6
+       is useless.
+     - medium
+     - No spare stands in a macro's halo or a blockage, and every register has each kind within the plan's reach (35 um,
+       25 um for the likely registers in a partition; 45 and 30 um at the top).
+     - ``make check-spares`` (keep-outs and reach on the final layout). The router has reached every spare input pin,
+       since the tie nets are routed without a violation; the output pins' access is not tested until a fix uses them
+   * - 36
+     - A spare's leakage or its cells' drop is left out of the power and drop figures, or a spare moves a functional
+       cell's flavour share.
+     - low
+     - The power and drop checks read the final netlists, spares included, and the SLVT check gives its share with and
+       without the spares.
+     - ``make check-power``, ``make check-ir`` and ``make check-slvt`` of run release-1.2

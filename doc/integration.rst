@@ -262,11 +262,10 @@ The longest chain holds 1,076 flops, so a full load takes 1,076 shift cycles, 10
 Views
 -----
 
-``make handoff`` builds the hand-off views of both levels of release 1.1 from a clean checkout into
-``build/eco/pme_top/handoff`` and ``build/eco/pme_part/handoff``; with ``RELEASE=1.0`` it builds those of release 1.0 into
-``build/pme_top/handoff`` and ``build/pme_part/handoff``. The partition's folder holds the same ten files, named
-``pme_part*``. Its stream is already placed
-four times inside ``pme_top.gds``, and its other views serve timing and extraction through the hierarchy.
+``make handoff`` builds the hand-off views of both levels of release 1.2 from a clean checkout into
+``build/pme_top/handoff`` and ``build/pme_part/handoff``. The partition's folder holds the same eleven files, named
+``pme_part*``. Its stream is already placed four times inside ``pme_top.gds``, and its other views serve timing and
+extraction through the hierarchy. The views of releases 1.0 and 1.1 are built from their own commits (README).
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +291,19 @@ four times inside ``pme_top.gds``, and its other views serve timing and extracti
    * - ``pme_top_func.sdc``, ``pme_top_shift.sdc``, ``pme_top_bist.sdc``
      - Constraints of each mode as written from the final layout with the propagated tree, in ps. The source is
        ``constraints/pme_top.sdc`` with ``SIGNOFF_MODE`` set to the mode.
+   * - ``pme_top_spares.tsv``
+     - The top's spare cells, one row each: instance, master, group, kind, x and y of the cell's origin in um and
+       orientation, as placed in ``pme_top.gds`` (``make check-spares`` writes it once the spares pass). The partition's
+       list (``pme_part_spares.tsv``) is in the partition's coordinates, so each of the four partitions holds every row of
+       it at the place that the partition's own placement (R0, MX, MY, R180) gives.
+
+Spare cells stand in groups of 22 (two inverters, two buffers, two NAND2, two NOR2, an AND2, an OR2, an AOI21, an OAI21,
+an AO22 for a 2:1 multiplexer, an XOR2, two flops, a clock gate, four tie-low cells and one tie-high cell), all RVT. Every
+input is tied low through its group's own tie-low cells and every output is open. The spare flops' clock pins are tied
+low too, so they are on no clock tree. Names follow ``spare_pNN_KIND_I`` in a partition (38 groups, 836 cells each) and
+``spare_tNN_KIND_I`` at the top (24 groups, 528 cells), with tie nets ``spare_pNN_low_I`` (run spares-1.2). A fix in
+the metal layers alone takes a spare by moving its inputs from the tie net to the fix's nets and wiring its output; the
+design plan (Spare cells) gives the reach of the groups and the stage that places them.
 
 The partition's constraints and timing views count its port budgets from the mean clock arrival at its registers. Every
 input may arrive up to 545 ps (60% of the period) after it and every output leaves 545 ps to the top, with minimum output

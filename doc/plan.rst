@@ -268,6 +268,145 @@ resizes them (see Budgets). There is one gate for each engine, pool, walker, ban
 register groups with a common enable. At least 90% of flops must be behind a gate, and 99.3% of a partition's flops and 98.6%
 of the top's are (closure-01, ``make check-gating``). Idle engines and walkers stop their clocks and their macros.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a late fix can be made in the metal layers alone: the cells, their
+places and the fill stay as they are, and only the wiring on M1 to M6 (M1 to M7 at the top) and the vias change. A spare is
+taken into the logic by moving its inputs from their tie net to the fix's nets and wiring its output, which sign-off judges
+with ``[frozen] keep`` including ``base_layers``.
+
+Kinds
+~~~~~
+
+The functional ECO of release 1.1 shows what a late fix in this design looks like. Its partition patch added 166 cells and no
+register: 22 inverters, 38 two-input AND and OR gates, 12 NAND2 and NOR2, 12 AND and OR gates of three or four inputs, 6 AOI21
+and OAI21, 73 AND-OR and OR-AND gates (``OA331``, ``AO32``, ``OA21`` and smaller), one XOR2 and two full adders. The top's patch
+added 13 cells of the same kinds. Such a fix is decode and enable logic around existing registers, so a group holds mostly
+simple gates, from which the compound gates are built. A fix that adds a state bit (a sticky flag or a pipeline stage) needs
+a flop, and one that gives a new register group its own clock needs a clock gate. The kit has no 2:1 multiplexer, so ``AO22``
+with a spare inverter on the select serves as one. Each group holds:
+
+.. list-table:: Cells of one spare group (``SPARE_CELLS``)
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+   * - AND2, OR2
+     - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1 each
+   * - AOI21, OAI21
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+   * - AO22 (2:1 multiplexer with an inverter)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+   * - Flop
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+   * - Clock gate
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+   * - Tie low, driving the group's inputs
+     - ``TIELOx1_ASAP7_75t_R``
+     - 4
+   * - Tie high, a spare constant
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+
+That is 22 cells, 8.86 um of row and 2.39 um2 a group. Every spare is RVT, the kit's lowest-leakage flavour used here, because
+a spare leaks for the life of the part and a fix can still swap its flavour in a metal-only change only by a cell of the
+same footprint, which no base-layer freeze allows. A fix that needs SLVT speed uses a spare buffer to shorten the wire
+instead. Every signal and clock input is tied low through the group's own ``TIELOx1`` cells, at most 10 pins on each
+(``SPARE_TIE_FANOUT``), so each tie net stays within the group and a fix that frees some pins leaves a short net. The one
+``TIEHIx1`` has its output open, to give a fix a constant 1 without a new cell. Every output is open.
+
+The spare flops are plain ``DFFHQNx1`` cells with ``D`` and ``CLK`` tied low. A flop on the clock tree would be a sink that the
+tree builder balances and clocks in every cycle, and one marked to be kept stops the tree builder. A tied clock pin keeps the
+spare out of the tree, its power and its skew, and the gating figure. A fix that uses a spare flop moves its ``CLK`` onto the
+leaf net of the clock gate that its neighbours use, which adds one pin (about 0.6 fF) to that net, and the fix is timed again
+with it. A spare flop has no scan input and no reset: a fix's state bit stays outside the chains, and a reset is made in its
+data path with a spare AND2, as the design's synchronous resets are. The clock gate's ``CLK``, ``ENA`` and ``SE`` are tied low in
+the same way.
+
+Number and placement
+~~~~~~~~~~~~~~~~~~~~
+
+About 1 to 2% of the placed cells is the usual share of spares. Here the number follows from the distance that a fix's wire
+may run: every register has a group centre within ``SPARE_REACH`` of it (Manhattan), and a register that late fixes are
+likeliest to touch within ``SPARE_HOT_REACH``.
+
+.. list-table:: Reach of the spare groups
+   :header-rows: 1
+
+   * - Level
+     - Every register
+     - Likely registers
+     - Likely registers (``SPARE_HOT``)
+     - Judged on the final layout (``make check-spares``)
+   * - Partition
+     - 30 um
+     - 20 um
+     - engine control (state, valid, count, credit, busy, runnable, phase and cut registers), the partition's register slice
+       (``u_csr``, ``cfg_*_q``), match merge (``u_match``) and the node response registers
+     - 35 um, likely registers 25 um
+   * - Top
+     - 40 um
+     - 25 um
+     - register slices of the crossbar (``u_node_xbar``), match merge, register file and bridge, TAP, and every state and
+       valid register
+     - 45 um, likely registers 30 um
+
+A partition's registers are dense around the engines, so 30 um keeps a fix's new wire to the length of a long local net.
+The top's registers lie in channels between the banks and partitions, and 40 um is about one channel's length between two
+groups. The final layout is judged 5 um wider than the placement aims, because legalization and repair move registers after
+the spare stage. On the release 1.2 layouts this gives SPARE_PART_GROUPS groups (SPARE_PART_CELLS cells, SPARE_PART_SHARE of
+the partition's placed cells) and SPARE_TOP_GROUPS groups at the top (SPARE_TOP_CELLS cells, SPARE_TOP_SHARE of its own),
+with the figures of ``runs/spares-1.2.rst``. A denser grid would double the count and shorten only the longest fix wires.
+
+The spare stage (``flow/spares.tcl``) runs after global placement and before the chains are stitched. It reads every
+register's place, counting a register that global placement left over a macro at the nearest open site, since the legalizer
+moves it there. Registers are taken likely ones first, then from the bottom row up, and a register with no group centre
+within its reach gets a group at the nearest point of a 4.32 um grid at which the group fits: its cells go into up to four rows
+of 3.24 um from that point, on free sites of existing rows, outside every macro and its 1.08 um halo and outside the
+placement blockages at the banks' pin edges. Groups are then numbered from the bottom row up, west to east, and named
+``spare_pNN_KIND_I`` in a partition and ``spare_tNN_KIND_I`` at the top, with tie nets ``spare_pNN_low_I``.
+
+Every spare is placed fixed and marked to be kept, and so is each tie net. Timing and design repair, hold repair and the
+routed layout's repair leave them, and the SLVT recovery skips cells marked to be kept. The tree stage, which resizes the
+clock gates before it builds the tree, skips the spare clock gates. The legalizer places the other cells around them, and fill
+goes around them after routing. Structure, equivalence and gate simulation in sign-off run on the netlists with the spares,
+and every figure in the run records says whether it counts them.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change after release 1.2 uses the ECO stage of release 1.1 with ``FUNCTION_METAL_ONLY = 1`` (``make function-part``
+and ``make function-top`` on a patch in ``eco/``). The changed RTL is synthesized and its changed cones are found as for
+1.1. Each new cell of a cone then goes onto the nearest free spare of the same function (the cell name without drive and
+flavour, so ``INVx1_ASAP7_75t_L`` takes a spare ``INVx2_ASAP7_75t_R``), measured from the cells that it connects. The
+spare's pins leave their tie net and take the cell's nets, and the new cell is dropped, so no cell is added, moved or
+removed. Cells that the change leaves dead stay in place and are listed (``function/dead_kept.txt``), the fill stays, and
+no repair runs, since repair adds cells. Only the touched nets, the tie nets among them, are routed again, with every other
+wire held. Sign-off then judges the layout with ``[frozen] keep`` including ``base_layers``. The stage stops on a new cell
+whose function no free spare has. The changed RTL's synthesis is not yet held to the spare kinds, so a cone of compound
+gates (such as most of release 1.1's) must first be mapped onto them, and this stays open until the change comes. A fix
+that needs more cells of one kind than the groups nearby hold needs a larger change. ``runs/spares-1.2.rst`` records a
+trial of the stage.
+
 Floorplan
 ---------
 
