@@ -6,7 +6,7 @@ the end of each chunk as a 64-bit record. Tables are loaded and status is read t
 gives everything that is seen at the ports of ``pme_top`` and in its registers, and is the reference for the testbench and the
 reference model. Sizes and timing are derived in ``doc/plan.rst``.
 
-It describes revision 2 of the design (release 1.1). Revision 1 (release 1.0) differs only where a paragraph says so: in
+It describes revision 2 of the design (releases 1.1 and 1.2). Revision 1 (release 1.0) differs only where a paragraph says so: in
 revision 1 ``WALKS_CUT`` ignores writes, and ``ID`` and ``IDCODE`` give version 1 (see Revisions at the end).
 
 Ports
@@ -454,7 +454,7 @@ Revisions
      - 0x1504_D001
      - ``WALKS_CUT`` is read only: writes are acknowledged and ignored, and only a core reset clears the count.
    * - 2
-     - 1.1
+     - 1.1, 1.2
      - 0x504D_4502
      - 0x2504_D001
      - A write to ``WALKS_CUT`` clears the engine's count; a broadcast write at 0x0C43 clears all 16.
@@ -462,4 +462,5 @@ Revisions
 Software tells the revisions apart by ``ID[7:0]`` on the register port, or by ``IDCODE[31:28]`` through the TAP; both read
 the revision number. Software that clears ``WALKS_CUT`` reads ``ID`` first: on revision 1 the write is accepted and has no
 effect, so the count there is cleared only by a core reset, which also ends every flow in progress. Both revisions have the
-same ports, registers, timing and views except those listed in ``doc/integration.rst``.
+same ports, registers, timing and views except those listed in ``doc/integration.rst``. Releases 1.1 and 1.2 are the same
+revision and behave alike; 1.2 is a new layout with spare cells, and software cannot tell it from 1.1.

@@ -18,12 +18,23 @@ foreach mode {shift bist func} {
     }
 }
 
-# every endpoint is timed in the main mode
-tee -variable messages -quiet [list check_setup -unconstrained_endpoints -no_clock]
+# every endpoint is timed in the main mode. the spare flops' clocks are tied off until a fix uses them, so they are
+# the only registers that may have no clock
+tee -variable messages -quiet [list check_setup -verbose -unconstrained_endpoints -no_clock]
+set spares 0
+set unclocked ""
 foreach line [split $messages \n] {
-    if {[string trim $line] ne ""} {
-        lappend faults "timing: $line"
+    set text [string trim $line]
+    if {$text eq ""} continue
+    if {[regexp {There are (\d+) unclocked register/latch pins} $text -> unclocked]} continue
+    if {[string match "$::env(SPARE_PREFIX)*/CLK" $text]} {
+        incr spares
+        continue
     }
+    lappend faults "timing: $text"
+}
+if {$unclocked ne "" && $unclocked != $spares} {
+    lappend faults "timing: $unclocked unclocked register pins, $spares of them on spare flops"
 }
 
 # macros lie inside the die, on the manufacturing grid, fixed and apart
