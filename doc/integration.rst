@@ -5,8 +5,9 @@ The PME is delivered as one hard block, ``pme_top``, with the four partitions an
 what the chip needs around it. Ports, records and registers are specified in the interface specification (Interface of the
 pattern match engine), and the floorplan and budgets are derived in the design plan (Pattern match engine: design plan,
 sections Floorplan and Budgets), whose floorplan picture shows the routed block with its pin groups and clock entry. Every
-figure below names the run that gave it. Run closure-01 gives the layouts of the frozen design at both levels, signed off by
-the whole runs signoff-part-05 and signoff-top-06.
+figure below names the run that gave it. Run closure-1.2 gives the layouts of release 1.2 at both levels, signed off by
+the whole runs signoff-part-1.2 and signoff-top-1.2. Release 1.2 keeps the pins, outline, bumps and chains of release 1.0,
+so the figures of run closure-01 given for those hold for it.
 
 Placement and pins
 ------------------
@@ -78,27 +79,30 @@ Clock entry
 southwest partition, runs along the west channel on M6 to a tap at the die centre, and branches equally to the four partition
 clock pins and the top's own tree.
 
-.. list-table:: Clock figures (estimates, typical-only SRAM views)
+.. list-table:: Clock figures of release 1.2 (estimates, typical-only SRAM views)
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
    * - Insertion from the ``clk`` pin to every core-clock sink, at SS, measured flat
-     - 432.6 to 518.4 ps (limit 595 ps)
-     - closure-01
+     - 457.5 to 556.0 ps (limit 595 ps)
+     - closure-1.2
    * - Skew over every core-clock sink of both levels, at SS
-     - 85.8 ps (limit 100 ps)
-     - closure-01
+     - 98.5 ps (limit 100 ps)
+     - closure-1.2
    * - Insertion and skew at FF, measured flat
-     - 287.2 to 356.9 ps, 69.7 ps
-     - closure-01
+     - 305.3 to 369.1 ps, 63.8 ps
+     - closure-1.2
    * - Mean arrival at the block's core-clock registers from ``clk``, at SS, from which the port budgets count
-     - 444.1 ps
-     - signoff-top-06
+     - 467.3 ps
+     - signoff-top-1.2
    * - Mean arrival at a partition's registers from its own clock pin, at SS
-     - 252.5 ps (the plan's share is 260 ps)
-     - signoff-part-05
+     - 269.1 ps (the plan's share is 260 ps)
+     - signoff-part-1.2
+
+The latest sink is the clock pin of bank 4, whose bank clock gate stands about 100 um from it in the centre band and feeds
+it through two buffers. Release 1.0 had 432.6 to 518.4 ps with 85.8 ps of skew (closure-01).
 
 Power and bumps
 ---------------
@@ -127,7 +131,7 @@ assumes that the package feeds every bump.
    * - Feed points
      - 10 a bump on M9, 720 in all
    * - Static drop at full load, SS (estimate)
-     - 1.08% at the top (signoff-top-06), 0.23% in a partition (signoff-part-05)
+     - 1.09% at the top (signoff-top-1.2), 0.19% in a partition (signoff-part-1.2)
 
 Timing at the boundary
 ----------------------
@@ -331,10 +335,46 @@ minimum delays.
 
 These budgets took about 1,700 hold buffers out of each partition (closure-01). A change at the top must not let these
 inputs change sooner after the partition's clock edge. Flat timing checks these crossings with the rest (worst hold
-+7.2 ps at FF, closure-01).
++12.0 ps at FF, closure-1.2).
 
 Releases
 --------
+
+Release 1.2 is revision 2 in new base layers: the RTL of release 1.0 with the 1.1 change folded in, synthesized and laid out
+again at both levels with spare cells, so that a later fix can be made in the metal layers alone. Software sees the same
+device as 1.1 (interface specification, Revisions). The outlines, pins and pin order, bump array, channels, macro places and
+clock entry are those of release 1.0, and the floorplan places every pin from the released abstract (``flow/pins/``), so
+that both abstracts are unchanged.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - View
+     - Partition
+     - Top
+   * - LEF
+     - unchanged, byte for byte
+     - unchanged, byte for byte
+   * - GDS, netlist, SPEF
+     - changed: new placement, trees and routing, and 836 spare cells
+     - changed: new placement, trees and routing, 528 spare cells, and the partition's 1.2 stream in each of its four
+       places
+   * - Timing models (SS, TT, FF)
+     - changed: every arc moves with the new layout
+     - changed: the top's paths and the partitions' 1.2 models inside
+   * - SDC of each mode
+     - changed in the reference pins alone: the port budgets count from the clock pin at the new tree's mean arrival,
+       ``g_engine[1].u_head.attr_rule_q[0]`` in place of engine 0's class map; every other line is the same
+     - changed in the reference pins alone, now ``u_match_merge.out_data_q[54]`` and ``u_reg_bridge.hold_addr_q[0]``
+   * - Spare list (``*_spares.tsv``)
+     - new
+     - new
+   * - Pins, pin order, outline, bumps, power straps
+     - unchanged
+     - unchanged
+
+A chip that integrated release 1.1 keeps its floorplan, pin assignment and constraint values, and takes the 1.2 GDS,
+netlists, SPEF, timing models and SDC files.
 
 Release 1.1 (design revision 2) adds the clearing write to ``WALKS_CUT`` and moves ``ID`` and ``IDCODE`` to version 2
 (interface specification, Revisions). It reached the block as a functional ECO on the routed layouts of release 1.0, so
@@ -379,8 +419,10 @@ register bits 29 and 28 (``IDCODE``) took new gates of their own; the rest of th
 Estimates and open items
 ------------------------
 
-No target is open on the frozen design or on release 1.1 (``signoff/pending`` is empty). The partition's clock share
-(252.5 ps against 260 ps, signoff-part-05) and the channels (11.976 um against 12 um, closure-01) are met. Three weaknesses stay listed.
+Nothing is pending in sign-off (``signoff/pending`` is empty). One target of the plan is open on release 1.2: a
+partition's mean clock arrival is 269.1 ps at SS against its share of 260 ps (signoff-part-1.2, cause in
+``runs/closure-1.2.rst``). The channels (11.976 um against 12 um) and the flat insertion (556.0 ps against 560 ps) are
+met, the skew with 1.5 ps to spare. These weaknesses stay listed.
 
 .. list-table::
    :header-rows: 1
@@ -390,19 +432,36 @@ No target is open on the frozen design or on release 1.1 (``signoff/pending`` is
      - Run
      - Why it stays
    * - Design-repair buffers at the top's global routing
-     - about 7,900 of the top's 9,228 design-repair buffers, on resets, block inputs and wires over the hardened blocks
+     - about 7,900 of the top's design-repair buffers in release 1.0, on resets, block inputs and wires over the
+       hardened blocks
      - closure-01
      - They are the router's cures against crosstalk. Sign-off does not analyse noise, and the asynchronous resets run
        across the whole die, so they are kept.
    * - Cells against the specification's estimate
-     - 37,458 a partition and 23,373 at the top after synthesis, against about 24,000 and 17,000
-     - signoff-part-05, signoff-top-06
+     - 37,361 a partition and 23,304 at the top after synthesis, against about 24,000 and 17,000
+     - signoff-part-1.2, signoff-top-1.2
      - The hit pool depth is already 4, the lowest accepted value (design plan, Sizes).
    * - Typical-only SRAM views
      - every timing and power figure in these notes, and the static drop that rests on the power, with a 10% derate on
        the macros
      - every run
      - The kit gives its SRAMs a typical view only, so these figures are estimates.
+   * - Spare output pins
+     - no spare output has been routed, except the three of the metal-only trial
+     - spares-1.2
+     - A fix routes them when it uses them; their access is not tested before.
+   * - Metal-only change of compound gates
+     - the ECO stage maps a changed cone onto spares of the same function only, and the changed RTL's synthesis is not
+       yet held to the spare kinds
+     - spares-1.2
+     - It is needed only once a change comes; the stage stops on a cell that no spare can take.
+   * - Bank clocks at the top
+     - the latest core-clock sink is bank 4's clock pin at 556.0 ps, 4 ps inside the insertion limit with the reserve
+     - closure-1.2
+     - The bank's clock gate is placed with its enable logic in the centre band, 100 um from the macro.
+
+Release 1.2 was judged from its working build, whose whole runs signoff-part-1.2 and signoff-top-1.2 record their
+figures in ``runs/signoff.csv``; run release-1.2 (``runs/release-1.2.rst``) rebuilt it from a clean clone.
 
 The closure-01 layouts are the working build of commit 7aa299e. Run release-1.0 cloned commit 85af25a, which changes
 only run records and the picture of the routed top against 7aa299e, into an empty folder and built it with

@@ -327,12 +327,12 @@ with a spare inverter on the select serves as one. Each group holds:
      - ``TIEHIx1_ASAP7_75t_R``
      - 1
 
-That is 22 cells, 8.86 um of row and 2.39 um2 a group. Every spare is RVT, the kit's lowest-leakage flavour used here, because
-a spare leaks for the life of the part and a fix can still swap its flavour in a metal-only change only by a cell of the
-same footprint, which no base-layer freeze allows. A fix that needs SLVT speed uses a spare buffer to shorten the wire
-instead. Every signal and clock input is tied low through the group's own ``TIELOx1`` cells, at most 10 pins on each
-(``SPARE_TIE_FANOUT``), so each tie net stays within the group and a fix that frees some pins leaves a short net. The one
-``TIEHIx1`` has its output open, to give a fix a constant 1 without a new cell. Every output is open.
+That is 22 cells, 8.86 um of row and 2.39 um2 a group. Every spare is RVT, the lowest-leakage flavour that the design
+uses, because a spare leaks for the life of the part and its flavour is set in the base layers, which a metal-only fix
+cannot change. A fix that needs more speed uses a spare buffer to shorten the wire instead. Every signal and clock input
+is tied low through the group's own ``TIELOx1`` cells, at most 10 pins on each (``SPARE_TIE_FANOUT``), so each tie net
+stays within the group and a fix that frees some pins leaves a short net. The one ``TIEHIx1`` has its output open, to
+give a fix a constant 1 without a new cell. Every output is open.
 
 The spare flops are plain ``DFFHQNx1`` cells with ``D`` and ``CLK`` tied low. A flop on the clock tree would be a sink that the
 tree builder balances and clocks in every cycle, and one marked to be kept stops the tree builder. A tied clock pin keeps the
@@ -373,9 +373,8 @@ likeliest to touch within ``SPARE_HOT_REACH``.
 A partition's registers are dense around the engines, so 30 um keeps a fix's new wire to the length of a long local net.
 The top's registers lie in channels between the banks and partitions, and 40 um is about one channel's length between two
 groups. The final layout is judged 5 um wider than the placement aims, because legalization and repair move registers after
-the spare stage. On the release 1.2 layouts this gives SPARE_PART_GROUPS groups (SPARE_PART_CELLS cells, SPARE_PART_SHARE of
-the partition's placed cells) and SPARE_TOP_GROUPS groups at the top (SPARE_TOP_CELLS cells, SPARE_TOP_SHARE of its own),
-with the figures of ``runs/spares-1.2.rst``. A denser grid would double the count and shorten only the longest fix wires.
+the spare stage. On the release 1.2 layouts this gives 38 groups (836 cells, 1.84% of the partition's 45,501 placed cells) and 24
+groups at the top (528 cells, 1.31% of its 40,198), with the figures of ``runs/spares-1.2.rst``. A denser grid would double the count and shorten only the longest fix wires.
 
 The spare stage (``flow/spares.tcl``) runs after global placement and before the chains are stitched. It reads every
 register's place, counting a register that global placement left over a macro at the nearest open site, since the legalizer
@@ -442,9 +441,9 @@ array fits any die size. The grid sizes are derived under Budgets.
 
 .. figure:: pme_top_routed.png
    :width: 800
-   :alt: pme_top after routing (run closure-01)
+   :alt: pme_top after routing (run closure-1.2)
 
-   The routed top of run closure-01: the four partitions and the eight banks, the top's own wires by layer pair, the clock
+   The routed top of run closure-1.2 (release 1.2): the four partitions and the eight banks, the top's own wires by layer pair, the clock
    trunk from the clock pin, and each pin group beside its edge. ``make picture-top PICTURE_STAGE=final`` draws it from the
    top's final DEF into ``build/pme_top/routed.png``.
 
@@ -604,6 +603,14 @@ leaves.
 Release 1.1 keeps these trees (its ECO moves no start cell): in run release-1.1 a partition's mean arrival is 253.2 ps,
 the flat insertion 433.1 to 519.5 ps with a skew of 86.4 ps at SS and 287.6 to 357.6 ps with 70.0 ps at FF, and flat
 timing +8.5 ps setup at SS and +7.1 ps hold at FF.
+
+Release 1.2 builds new trees with the same settings, and they come out later. In its working build (run closure-1.2) a
+partition's mean arrival is 269.1 ps at SS, over the 260 ps share, because the tree builder balanced the partition's tree
+to 36.0 ps of skew (269.0 to 305.0 ps in its own view) where release 1.0's had 49.8 ps (259.1 to 308.9 ps): the latest
+registers are as late as before and the early ones are later. The flat insertion, the binding figure, is 457.5 to
+556.0 ps with 98.5 ps of skew at SS, and 305.3 to 369.1 ps with 63.8 ps at FF. Its latest sink is the clock pin of bank 4
+at the top, which its bank's clock gate feeds through two buffers from about 100 um away. The share stays open
+(``doc/integration.rst``, Estimates and open items).
 
 IR drop: the specification allows 3% at 1.25 times full-load power, which is 2.4% at full load, shared as 0.4% inside a
 partition (from its M6 pins) and 2.0% at the top (from the bumps to the partition pins and the top cells). Power and drop are

@@ -385,6 +385,42 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 176 / 13 added, 107 / 14 removed
      - GDS, DEF and netlists equal the working build's; 1.0 GDS equal release-1.0's
      - ``release-1.1.rst``
+   * - closure-1.2
+     - a870b91
+     - both, 1.2
+     - GDS from synthesis of revision 2 with spare cells, pins from the 1.0 abstracts; every own check passed
+     - +35.5 / +44.9 (flow)
+     - 0
+     - +12.1 / +12.0 (flow)
+     - 0
+     - 0
+     - 45,501 / 40,198 placed, 836 / 528 of them spares
+     - 7,022 / 4,809
+     - ``closure-1.2.rst``, ``spares-1.2.rst``
+   * - signoff-part-1.2
+     - 58a1609
+     - ``pme_part`` 1.2
+     - whole sign-off run with ``--record``, passed (28 checks)
+     - +36.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 37,361 after synthesis
+     - drop 0.19%, clock latency 269.1 ps
+     - ``closure-1.2.rst``
+   * - signoff-top-1.2
+     - 58a1609
+     - ``pme_top`` 1.2
+     - whole sign-off run with ``--record``, passed (29 checks)
+     - +45.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 23,304 after synthesis
+     - drop 1.09%, power 209.5 mW
+     - ``closure-1.2.rst``
 
 RTL freeze
 ----------
@@ -399,3 +435,7 @@ with that reason.
 Release 1.1 leaves ``rtl/`` as frozen. Its change, a clearing write to ``WALKS_CUT`` and version 2 in ``ID`` and
 ``IDCODE`` (interface specification, Revisions), is ``eco/rtl.patch`` on a copy, and reaches the layouts as the functional
 ECO of run eco-1.1.
+
+From release 1.2 the RTL is frozen at commit 70853c9, which holds revision 2: the RTL of commit 477cbca with the 1.1 patch
+applied, byte for byte, and the bench and model with the 1.1 bench patch. No other RTL change went in. The patches
+themselves stay in commit 7f9e7f7, with release 1.1.
