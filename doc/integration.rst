@@ -461,7 +461,7 @@ met, the skew with 1.5 ps to spare. These weaknesses stay listed.
      - The bank's clock gate is placed with its enable logic in the centre band, 100 um from the macro.
 
 Release 1.2 was judged from its working build, whose whole runs signoff-part-1.2 and signoff-top-1.2 record their
-figures in ``runs/signoff.csv``; run release-1.2 (``runs/release-1.2.rst``) rebuilt it from a clean clone.
+figures in ``runs/signoff.csv``; no clean release run of it is recorded yet.
 
 The closure-01 layouts are the working build of commit 7aa299e. Run release-1.0 cloned commit 85af25a, which changes
 only run records and the picture of the routed top against 7aa299e, into an empty folder and built it with
