@@ -385,10 +385,11 @@ placement blockages at the banks' pin edges. Groups are then numbered from the b
 ``spare_pNN_KIND_I`` in a partition and ``spare_tNN_KIND_I`` at the top, with tie nets ``spare_pNN_low_I``.
 
 Every spare is placed fixed and marked to be kept, and so is each tie net. Timing and design repair, hold repair and the
-routed layout's repair leave them, and the SLVT recovery skips cells marked to be kept. The tree stage, which resizes the
-clock gates before it builds the tree, skips the spare clock gates. The legalizer places the other cells around them, and fill
-goes around them after routing. The flow inserts no decap cells. Structure, equivalence and gate simulation in sign-off run on the netlists with the spares,
-and every figure in the run records says whether it counts them.
+routed layout's repair leave them, and the SLVT recovery skips cells marked to be kept. The tree stage, which resizes
+the clock gates before it builds the tree, skips the spare clock gates. The legalizer places the other cells around
+them, and fill goes around them after routing. The flow inserts no decap cells. Structure, equivalence and gate
+simulation in sign-off run on the netlists with the spares, and every figure in the run records says whether it counts
+them.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
