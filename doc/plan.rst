@@ -526,6 +526,11 @@ reports' totals less the macros and, at the top, the four partitions. The added 
 The top's synthesis reads the partition's timing views, so its count and area moved slightly with the closure-01 partition
 (23,247 cells and 3,044 um2 on top-03).
 
+Release 1.2 keeps both outlines. Its revision-2 synthesis gives 37,361 cells a partition and 23,304 at the top, and its
+layouts place 45,501 and 40,198 standard cells with the spares, 44,665 and 39,670 without them (closure-1.2). The
+partition's placed cells and macros cover 53.9% of its core with the spares (``make check-floorplan``), and the routed
+partition 55.7% with them and 55.3% without (sign-off's placement figure, less the spares' 90.9 um2).
+
 Budgets
 -------
 
