@@ -28,10 +28,15 @@ def revision_idcodes(text):
     header = re.search(r"^\s*\* - Revision\s*\n\s*- Release\s*\n\s*- ``ID``[^\n]*\n\s*- ``IDCODE``\s*\n", section[1], re.M)
     if not header:
         return None, "the Revisions table has no Revision, Release, ID and IDCODE columns in that order"
-    rows = re.findall(r"^\s*\* - (\d+)\s*\n\s*- [\d.]+\s*\n\s*- 0x[0-9A-Fa-f_]+\s*\n\s*- 0x([0-9A-Fa-f]{4}_?[0-9A-Fa-f]{4})\s*$",
-                      section[1], re.M)
+    # a revision may name several releases ("1.1, 1.2"); a row that does not read fails, rather than dropping out
+    rows = re.findall(r"^\s*\* - (\d+)\s*\n\s*- [\d.]+(?:, [\d.]+)*\s*\n\s*- 0x[0-9A-Fa-f_]+\s*\n"
+                      r"\s*- 0x([0-9A-Fa-f]{4}_?[0-9A-Fa-f]{4})\s*$", section[1], re.M)
+    numbered = re.findall(r"^\s*\* - (\d+)\s*$", section[1], re.M)
     if not rows:
         return None, "no revision rows in the Revisions table"
+    if len(numbered) != len(rows):
+        unread = sorted(set(numbered) - {revision for revision, _ in rows})
+        return None, f"revision rows {unread} of the Revisions table do not read as revision, release, ID and IDCODE"
     return {int(revision): value.replace("_", "").lower() for revision, value in rows}, ""
 
 
