@@ -461,7 +461,10 @@ met, the skew with 1.5 ps to spare. These weaknesses stay listed.
      - The bank's clock gate is placed with its enable logic in the centre band, 100 um from the macro.
 
 Release 1.2 was judged from its working build, whose whole runs signoff-part-1.2 and signoff-top-1.2 record their
-figures in ``runs/signoff.csv``; no clean release run of it is recorded yet.
+figures in ``runs/signoff.csv``. Run release-1.2 rebuilt commit 2e5ab34 from a clean clone with the release bars: the
+same GDS, DEF and views (SPEF date lines aside), SIGNOFF PASS at both levels, and every own check passed but
+``check-test-netlist``, which could not read the interface's Revisions table until commit 079db33 (``runs/release-1.2.rst``).
+A clean release run of a commit with that fix is still to be made.
 
 The closure-01 layouts are the working build of commit 7aa299e. Run release-1.0 cloned commit 85af25a, which changes
 only run records and the picture of the routed top against 7aa299e, into an empty folder and built it with

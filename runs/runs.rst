@@ -421,6 +421,20 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 23,304 after synthesis
      - drop 1.09%, power 209.5 mW
      - ``closure-1.2.rst``
+   * - release-1.2
+     - 2e5ab34
+     - both, 1.2
+     - clean ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on an empty build, SIGNOFF PASS at both levels (29 and 30
+       checks), every own check passed but ``check-test-netlist`` (spec table unread, fixed in 079db33); status 2;
+       2 h 2 min
+     - +36.0 / +45.1
+     - 0
+     - +12.1 / +11.9
+     - 0
+     - 0
+     - 45,501 / 40,198 placed with spares
+     - GDS, DEF and views equal the working build's
+     - ``release-1.2.rst``
 
 RTL freeze
 ----------
