@@ -464,7 +464,8 @@ Release 1.2 was judged from its working build, whose whole runs signoff-part-1.2
 figures in ``runs/signoff.csv``. Run release-1.2 rebuilt commit 2e5ab34 from a clean clone with the release bars: the
 same GDS, DEF and views (SPEF date lines aside), SIGNOFF PASS at both levels, and every own check passed but
 ``check-test-netlist``, which could not read the interface's Revisions table until commit 079db33 (``runs/release-1.2.rst``).
-A clean release run of a commit with that fix is still to be made.
+Run release-1.2-2 then rebuilt commit 521eca3, which holds the fix, the same way: the same GDS, DEF and views again,
+SIGNOFF PASS at both levels and every own check passed, so release 1.2 is that commit (``runs/release-1.2-2.rst``).
 
 The closure-01 layouts are the working build of commit 7aa299e. Run release-1.0 cloned commit 85af25a, which changes
 only run records and the picture of the routed top against 7aa299e, into an empty folder and built it with

@@ -435,6 +435,19 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 45,501 / 40,198 placed with spares
      - GDS, DEF and views equal the working build's
      - ``release-1.2.rst``
+   * - release-1.2-2
+     - 521eca3
+     - both, 1.2
+     - clean ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on an empty build, SIGNOFF PASS at both levels (29 and 30
+       checks) and every own check passed; status 0; 1 h 54 min
+     - +36.0 / +45.1
+     - 0
+     - +12.1 / +11.9
+     - 0
+     - 0
+     - 45,501 / 40,198 placed with spares
+     - GDS, DEF and views equal release-1.2's; partition clock latency 269.1 ps
+     - ``release-1.2-2.rst``
 
 RTL freeze
 ----------
