@@ -121,7 +121,12 @@ export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 65
 export CTS_CLUSTER_SIZE := 32
-export CTS_CLUSTER_DIAMETER := 40
+# 7,103 of the partition's 8,292 registers sit behind 1,273 small clock gates from synthesis (5.6 registers each), and
+# 1,187 of those gates sit behind the 14 gates of the RTL. leaf clusters of at most 40 um gave a tree 8 to 10 levels
+# deep on the 1.2 placement, balanced to its deepest branch (mean register arrival 269.1 ps at SS, over the plan's 260 ps);
+# clusters of up to 60 um take more gates a leaf and gave 6 to 9 levels (245.6 ps). runs/clock-1.2.rst gives the trees
+# of 50, 70 and 80 um too, which came out later
+export CTS_CLUSTER_DIAMETER := 60
 export CTS_NDR := root_only
 export CTS_SETUP_MARGIN := 0
 export CTS_HOLD_MARGIN := 6
