@@ -13,7 +13,7 @@ BUILD ?= build
 FUNCTION_BUILD := $(BUILD)/eco
 
 LEVEL_STAGES := synth floorplan scan global-place spares stitch place cts global-route route eco final gds abstract handoff ci-check \
-                netlist-check picture spare-picture spare-check
+                netlist-check picture spare-picture spare-check clock-arrivals
 PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
@@ -121,7 +121,7 @@ SETTINGS ?= flow/$(LEVEL).mk
 include $(SETTINGS)
 
 .PHONY: synth floorplan scan global-place spares spare-check spare-picture stitch place cts global-route route eco final gds abstract handoff ci-check check-floorplan \
-        netlist-check equivalence early picture tcl function function-proof function-picture FORCE
+        clock-arrivals netlist-check equivalence early picture tcl function function-proof function-picture FORCE
 
 B := $(BUILD)/$(LEVEL)
 export RESULTS := $(abspath $(B))
@@ -337,6 +337,13 @@ function-picture: $(B)/final.def
 spare-picture: $(B)/place.def
 	PICTURE_DEF=$(B)/place.def PICTURE_PREFIX=$(SPARE_PREFIX) PICTURE_PNG=$(abspath $(B))/spares.png \
 		PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(LAYOUT_SCRIPT) scripts/spare_picture.py
+
+# clock arrivals at the level's registers and below each clock gate, from the tree stage's estimated wires or, with
+# ARRIVAL_STAGE=final, the extracted ones (scripts/clock_arrivals.tcl; runs/clock-1.2.rst)
+ARRIVAL_STAGE ?= cts
+clock-arrivals: $(B)/$(ARRIVAL_STAGE).odb
+	$(call run,clock_arrivals_$(ARRIVAL_STAGE),ARRIVAL_STAGE=$(ARRIVAL_STAGE) $(PNR) scripts/clock_arrivals.tcl)
+	@grep '^FIGURE' $(B)/logs/clock_arrivals_$(ARRIVAL_STAGE).log
 
 # runs a script of one's own in the level's settings: make LEVEL=pme_part tcl TCL=file.tcl
 tcl:
