@@ -121,11 +121,12 @@ export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 65
 export CTS_CLUSTER_SIZE := 32
-# 7,103 of the partition's 8,292 registers sit behind 1,273 small clock gates from synthesis (5.6 registers each), and
-# 1,187 of those gates sit behind the 14 gates of the RTL. leaf clusters of at most 40 um gave a tree 8 to 10 levels
-# deep on the 1.2 placement, balanced to its deepest branch (mean register arrival 269.1 ps at SS, over the plan's 260 ps);
-# clusters of up to 60 um take more gates a leaf and gave 6 to 9 levels (245.6 ps). runs/clock-1.2.rst gives the trees
-# of 50, 70 and 80 um too, which came out later
+# 7,103 of the partition's 8,292 registers sit behind 1,273 small clock gates from synthesis (5.6 registers each), 1,187
+# of those behind the 14 gates of the RTL, whose registers and gates spread over up to 111 x 105 um (a head engine's).
+# leaf clusters of at most 40 um gave a tree 8 to 10 levels deep from the pin on the 1.2 placement (mean register arrival
+# 269.1 ps at SS, over the plan's 260 ps); clusters of up to 60 um gave 6 to 9 levels, with the RTL gates' inputs 11 to
+# 50 ps earlier (245.6 ps). the tree does not follow the diameter smoothly: 50, 70 and 80 um came out later than 40
+# (runs/clock-1.2.rst, make clock-arrivals-part)
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_NDR := root_only
 export CTS_SETUP_MARGIN := 0
