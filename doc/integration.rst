@@ -5,8 +5,9 @@ The PME is delivered as one hard block, ``pme_top``, with the four partitions an
 what the chip needs around it. Ports, records and registers are specified in the interface specification (Interface of the
 pattern match engine), and the floorplan and budgets are derived in the design plan (Pattern match engine: design plan,
 sections Floorplan and Budgets), whose floorplan picture shows the routed block with its pin groups and clock entry. Every
-figure below names the run that gave it. Run closure-1.2 gives the layouts of release 1.2 at both levels, signed off by
-the whole runs signoff-part-1.2 and signoff-top-1.2. Release 1.2 keeps the pins, outline, bumps and chains of release 1.0,
+figure below names the run that gave it. Run clock-1.2 gives the layouts of release 1.2 at both levels, signed off by
+the whole runs signoff-part-1.2-tree and signoff-top-1.2-tree; run closure-1.2 gives the first 1.2 base, whose partition
+clock tree they replace, and its figures are named only where they still hold. Release 1.2 keeps the pins, outline, bumps and chains of release 1.0,
 so the figures of run closure-01 given for those hold for it.
 
 Placement and pins
@@ -86,23 +87,22 @@ clock pins and the top's own tree.
      - Value
      - Run
    * - Insertion from the ``clk`` pin to every core-clock sink, at SS, measured flat
-     - 457.5 to 556.0 ps (limit 595 ps)
-     - closure-1.2
+     - 426.4 to 503.1 ps (limit 595 ps)
+     - clock-1.2
    * - Skew over every core-clock sink of both levels, at SS
-     - 98.5 ps (limit 100 ps)
-     - closure-1.2
+     - 76.7 ps (limit 100 ps)
+     - clock-1.2
    * - Insertion and skew at FF, measured flat
-     - 305.3 to 369.1 ps, 63.8 ps
-     - closure-1.2
+     - 290.4 to 341.8 ps, 51.4 ps
+     - clock-1.2
    * - Mean arrival at the block's core-clock registers from ``clk``, at SS, from which the port budgets count
-     - 467.3 ps
-     - signoff-top-1.2
+     - 442.8 ps
+     - signoff-top-1.2-tree
    * - Mean arrival at a partition's registers from its own clock pin, at SS
-     - 269.1 ps (the plan's share is 260 ps)
-     - signoff-part-1.2
+     - 245.6 ps (the plan's share is 260 ps)
+     - signoff-part-1.2-tree
 
-The latest sink is the clock pin of bank 4, whose bank clock gate stands about 100 um from it in the centre band and feeds
-it through two buffers. Release 1.0 had 432.6 to 518.4 ps with 85.8 ps of skew (closure-01).
+The latest sink is the clock pin of bank 5 at the top. Release 1.0 had 432.6 to 518.4 ps with 85.8 ps of skew (closure-01).
 
 Power and bumps
 ---------------
@@ -131,7 +131,7 @@ assumes that the package feeds every bump.
    * - Feed points
      - 10 a bump on M9, 720 in all
    * - Static drop at full load, SS (estimate)
-     - 1.09% at the top (signoff-top-1.2), 0.19% in a partition (signoff-part-1.2)
+     - 1.08% at the top (signoff-top-1.2-tree), 0.19% in a partition (signoff-part-1.2-tree)
 
 Timing at the boundary
 ----------------------
@@ -305,7 +305,8 @@ Spare cells stand in groups of 22 (two inverters, two buffers, two NAND2, two NO
 an AO22 for a 2:1 multiplexer, an XOR2, two flops, a clock gate, four tie-low cells and one tie-high cell), all RVT. Every
 input is tied low through its group's own tie-low cells and every output is open. The spare flops' clock pins are tied
 low too, so they are on no clock tree. Names follow ``spare_pNN_KIND_I`` in a partition (38 groups, 836 cells each) and
-``spare_tNN_KIND_I`` at the top (24 groups, 528 cells), with tie nets ``spare_pNN_low_I`` (run spares-1.2). A fix in
+``spare_tNN_KIND_I`` at the top (22 groups, 484 cells), with tie nets ``spare_pNN_low_I`` (runs spares-1.2 and
+clock-1.2). A fix in
 the metal layers alone takes a spare by moving its inputs from the tie net to the fix's nets and wiring its output; the
 design plan (Spare cells) gives the reach of the groups and the stage that places them.
 
@@ -335,7 +336,7 @@ minimum delays.
 
 These budgets took about 1,700 hold buffers out of each partition (closure-01). A change at the top must not let these
 inputs change sooner after the partition's clock edge. Flat timing checks these crossings with the rest (worst hold
-+12.0 ps at FF, closure-1.2).
++9.0 ps at FF, clock-1.2).
 
 Releases
 --------
@@ -357,15 +358,15 @@ that both abstracts are unchanged.
      - unchanged, byte for byte
    * - GDS, netlist, SPEF
      - changed: new placement, trees and routing, and 836 spare cells
-     - changed: new placement, trees and routing, 528 spare cells, and the partition's 1.2 stream in each of its four
+     - changed: new placement, trees and routing, 484 spare cells, and the partition's 1.2 stream in each of its four
        places
    * - Timing models (SS, TT, FF)
      - changed: every arc moves with the new layout
      - changed: the top's paths and the partitions' 1.2 models inside
    * - SDC of each mode
      - changed in the reference pins alone: the port budgets count from the clock pin at the new tree's mean arrival,
-       ``g_engine[1].u_head.attr_rule_q[0]`` in place of engine 0's class map; every other line is the same
-     - changed in the reference pins alone, now ``u_match_merge.out_data_q[54]`` and ``u_reg_bridge.hold_addr_q[0]``
+       engine 2's class map (``g_engine[2].u_head.u_cm.u_macro/clk``) in place of engine 0's; every other line is the same
+     - changed in the reference pins alone, now ``u_stream_in.in_data_q[119]`` and ``u_reg_bridge.hold_wdata_q[10]``
    * - Spare list (``*_spares.tsv``)
      - new
      - new
@@ -419,10 +420,10 @@ register bits 29 and 28 (``IDCODE``) took new gates of their own; the rest of th
 Estimates and open items
 ------------------------
 
-Nothing is pending in sign-off (``signoff/pending`` is empty). One target of the plan is open on release 1.2: a
-partition's mean clock arrival is 269.1 ps at SS against its share of 260 ps (signoff-part-1.2, cause in
-``runs/closure-1.2.rst``). The channels (11.976 um against 12 um) and the flat insertion (556.0 ps against 560 ps) are
-met, the skew with 1.5 ps to spare. These weaknesses stay listed.
+Nothing is pending in sign-off (``signoff/pending`` is empty), and every target of the plan is met on release 1.2: a
+partition's mean clock arrival is 245.6 ps at SS against its share of 260 ps (signoff-part-1.2-tree; it was 269.1 ps on
+the first 1.2 base, ``runs/clock-1.2.rst``), and the flat insertion 503.1 ps against 560 ps with 76.7 ps of skew. The
+channels (11.976 um against 12 um) are met with little room. These weaknesses stay listed.
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +439,8 @@ met, the skew with 1.5 ps to spare. These weaknesses stay listed.
      - They are the router's cures against crosstalk. Sign-off does not analyse noise, and the asynchronous resets run
        across the whole die, so they are kept.
    * - Cells against the specification's estimate
-     - 37,361 a partition and 23,304 at the top after synthesis, against about 24,000 and 17,000
-     - signoff-part-1.2, signoff-top-1.2
+     - 37,361 a partition and 23,212 at the top after synthesis, against about 24,000 and 17,000
+     - signoff-part-1.2-tree, signoff-top-1.2-tree
      - The hit pool depth is already 4, the lowest accepted value (design plan, Sizes).
    * - Typical-only SRAM views
      - every timing and power figure in these notes, and the static drop that rests on the power, with a 10% derate on
@@ -455,10 +456,6 @@ met, the skew with 1.5 ps to spare. These weaknesses stay listed.
        yet held to the spare kinds
      - spares-1.2
      - It is needed only once a change comes; the stage stops on a cell that no spare can take.
-   * - Bank clocks at the top
-     - the latest core-clock sink is bank 4's clock pin at 556.0 ps, 4 ps inside the insertion limit with the reserve
-     - closure-1.2
-     - The bank's clock gate is placed with its enable logic in the centre band, 100 um from the macro.
 
 Release 1.2 was judged from its working build, whose whole runs signoff-part-1.2 and signoff-top-1.2 record their
 figures in ``runs/signoff.csv``. Run release-1.2 rebuilt commit 2e5ab34 from a clean clone with the release bars: the

@@ -373,8 +373,10 @@ likeliest to touch within ``SPARE_HOT_REACH``.
 A partition's registers are dense around the engines, so 30 um keeps a fix's new wire to the length of a long local net.
 The top's registers lie in channels between the banks and partitions, and 40 um is about one channel's length between two
 groups. The final layout is judged 5 um wider than the placement aims, because legalization and repair move registers after
-the spare stage. On the release 1.2 layouts this gives 38 groups (836 cells, 1.84% of the partition's 45,501 placed cells) and 24
-groups at the top (528 cells, 1.31% of its 40,198), with the figures of ``runs/spares-1.2.rst``. A denser grid would double the count and shorten only the longest fix wires.
+the spare stage. On the release 1.2 layouts this gives 38 groups (836 cells, 1.83% of the partition's 45,611 placed cells) and 22
+groups at the top (484 cells, 1.22% of its 39,721), with the figures of ``runs/clock-1.2.rst``; the first 1.2 base had 24 at the
+top (528 cells, ``runs/spares-1.2.rst``), since the stage places as many groups as its cover of the placed registers needs. A
+denser grid would double the count and shorten only the longest fix wires.
 
 The spare stage (``flow/spares.tcl``) runs after global placement and before the chains are stitched. It reads every
 register's place, counting a register that global placement left over a macro at the nearest open site, since the legalizer
@@ -442,9 +444,9 @@ array fits any die size. The grid sizes are derived under Budgets.
 
 .. figure:: pme_top_routed.png
    :width: 800
-   :alt: pme_top after routing (run closure-1.2)
+   :alt: pme_top after routing (run clock-1.2)
 
-   The routed top of run closure-1.2 (release 1.2): the four partitions and the eight banks, the top's own wires by layer pair, the clock
+   The routed top of run clock-1.2 (release 1.2): the four partitions and the eight banks, the top's own wires by layer pair, the clock
    trunk from the clock pin, and each pin group beside its edge. ``make picture-top PICTURE_STAGE=final`` draws it from the
    top's final DEF into ``build/pme_top/routed.png``.
 
@@ -526,8 +528,8 @@ reports' totals less the macros and, at the top, the four partitions. The added 
 The top's synthesis reads the partition's timing views, so its count and area moved slightly with the closure-01 partition
 (23,247 cells and 3,044 um2 on top-03).
 
-Release 1.2 keeps both outlines. Its revision-2 synthesis gives 37,361 cells a partition and 23,304 at the top, and its
-layouts place 45,501 and 40,198 standard cells with the spares, 44,665 and 39,670 without them (closure-1.2). The
+Release 1.2 keeps both outlines. Its revision-2 synthesis gives 37,361 cells a partition and 23,212 at the top, and its
+layouts place 45,611 and 39,721 standard cells with the spares, 44,775 and 39,237 without them (clock-1.2). The
 partition's placed cells and macros cover 53.9% of its core with the spares (``make check-floorplan``), and the routed
 partition 55.7% with them and 55.3% without (sign-off's placement figure, less the spares' 90.9 um2).
 
@@ -565,7 +567,9 @@ shares do not add up to the latest sink. The flat insertion from the top's entry
 against 560 ps, is the binding figure, and it includes that register.
 
 The tree stage sizes the clock gates before it builds the tree: a gate on the clock itself becomes ``ICGx4``, and a gate behind
-another gate ``ICGx2``. The tree uses ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` only. Each first-level gate, and each set of
+another gate ``ICGx2``. The tree uses ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` only. A partition's leaf clusters span up to
+60 um (40 um at the top, and in a partition of releases 1.0 and 1.1), which keeps its tree 6 to 9 levels deep
+(``runs/clock-1.2.rst``). Each first-level gate, and each set of
 ungated registers on one driver, is a group, and a group whose sinks all arrive more than 50 ps before the latest sink takes
 delay cells on its clock input. At the top, the trunk is balanced so that the middle of the top's sink range (registers and
 macro clock pins) meets the middle of the partitions' range, taken from the partition view's early and late clock tables.
@@ -610,13 +614,13 @@ Release 1.1 keeps these trees (its ECO moves no start cell): in run release-1.1 
 the flat insertion 433.1 to 519.5 ps with a skew of 86.4 ps at SS and 287.6 to 357.6 ps with 70.0 ps at FF, and flat
 timing +8.5 ps setup at SS and +7.1 ps hold at FF.
 
-Release 1.2 builds new trees with the same settings, and they come out later. In its working build (run closure-1.2) a
-partition's mean arrival is 269.1 ps at SS, over the 260 ps share, because the tree builder balanced the partition's tree
-to 36.0 ps of skew (269.0 to 305.0 ps in its own view) where release 1.0's had 49.8 ps (259.1 to 308.9 ps): the latest
-registers are as late as before and the early ones are later. The flat insertion, the binding figure, is 457.5 to
-556.0 ps with 98.5 ps of skew at SS, and 305.3 to 369.1 ps with 63.8 ps at FF. Its latest sink is the clock pin of bank 4
-at the top, which its bank's clock gate feeds through two buffers from about 100 um away. The share stays open
-(``doc/integration.rst``, Estimates and open items).
+Release 1.2 builds new trees. With the settings of release 1.0 a partition's mean arrival came out at 269.1 ps at SS on
+the first 1.2 base (run release-1.2-2), over the 260 ps share: its tree was 8 to 10 levels deep from the pin, balanced to
+the head engines' branches, whose registers and synthesis clock gates spread over up to 111 x 105 um. With leaf clusters
+of up to 60 um the tree is 6 to 9 levels deep and the mean arrival 245.6 ps (signoff-part-1.2-tree). The flat insertion,
+the binding figure, is then 426.4 to 503.1 ps with 76.7 ps of skew at SS, and 290.4 to 341.8 ps with 51.4 ps at FF; its
+latest sink is the clock pin of bank 5 at the top. Flat timing gives +35.2 ps of setup at SS and +9.0 ps of hold at FF
+(``runs/clock-1.2.rst``).
 
 IR drop: the specification allows 3% at 1.25 times full-load power, which is 2.4% at full load, shared as 0.4% inside a
 partition (from its M6 pins) and 2.0% at the top (from the bumps to the partition pins and the top cells). Power and drop are

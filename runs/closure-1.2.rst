@@ -7,6 +7,10 @@ GDS at both levels with spare cells, and signed off by the whole runs signoff-pa
 base line: its figures are those of run release-1.1. Timing and power rest on the kit's typical-only SRAM views, so they
 are estimates.
 
+This is the first 1.2 base (commit 521eca3 is its clean release run, release-1.2-2). Release 1.2 itself differs from it in
+the partition's clock tree, and through the partition's timing views in the top from synthesis on: ``runs/clock-1.2.rst``
+gives those layouts and their figures against these.
+
 Sign-off
 --------
 

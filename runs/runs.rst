@@ -448,6 +448,43 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 45,501 / 40,198 placed with spares
      - GDS, DEF and views equal release-1.2's; partition clock latency 269.1 ps
      - ``release-1.2-2.rst``
+   * - clock-1.2
+     - ef41e8a
+     - both, 1.2
+     - the partition's tree with leaf clusters of up to 60 um (trees of 40 to 80 um tried at the tree stage), both levels
+       to GDS; every own check passed
+     - +35.7 / +38.2
+     - 0
+     - +12.3 / +9.1
+     - 0
+     - 0
+     - 45,611 / 39,721 placed, 836 / 484 of them spares
+     - 7,026 / 4,771
+     - ``clock-1.2.rst``
+   * - signoff-part-1.2-tree
+     - ef41e8a
+     - ``pme_part`` 1.2
+     - whole sign-off run with ``--record``, passed (28 checks)
+     - +35.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 37,361 after synthesis
+     - drop 0.19%, clock latency 245.6 ps
+     - ``clock-1.2.rst``
+   * - signoff-top-1.2-tree
+     - ef41e8a
+     - ``pme_top`` 1.2
+     - whole sign-off run with ``--record``, passed (29 checks)
+     - +38.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 23,212 after synthesis
+     - drop 1.08%, power 209.1 mW
+     - ``clock-1.2.rst``
 
 RTL freeze
 ----------

@@ -6,6 +6,9 @@ Working build of commit a870b91, both levels laid out from synthesis of the revi
 record gives what the stage placed, what ``make check-spares`` read on the final layouts, and a trial of the metal-only
 mode of the ECO stage.
 
+On the release 1.2 layouts (``runs/clock-1.2.rst``) the partition's spares are those below, since its placement did not
+change; the top, laid out again from synthesis, has 22 groups (484 cells) where this build has 24.
+
 Placement
 ---------
 
