@@ -2,35 +2,36 @@ clock-1.2: the partition's clock tree of the release 1.2 base
 =============================================================
 
 On the first 1.2 base (working build of commit 58a1609, run release-1.2-2 of commit 521eca3) a partition's mean clock
-arrival was 269.1 ps at SS, over the plan's share of 260 ps, where release 1.0 had 252.5 ps and release 1.1 253.2 ps with the same tree settings.
-This record gives the cause, the trees that were tried on that base's placement, and the base laid out again with leaf
-clusters of up to 60 um (commit d87f4b0): working build of commit ef41e8a, signed off by the whole runs
-signoff-part-1.2-tree and signoff-top-1.2-tree (``signoff run signoff/LEVEL.toml --record``, recorded in
+arrival was 269.1 ps at SS, over the plan's share of 260 ps, where releases 1.0 and 1.1 had 252.5 and 253.2 ps with the
+same tree settings. This record gives the cause, the trees that were tried on that base's placement, and the base laid
+out again with leaf clusters of up to 60 um (commit d87f4b0): working build of commit ef41e8a, signed off by the whole
+runs signoff-part-1.2-tree and signoff-top-1.2-tree (``signoff run signoff/LEVEL.toml --record``, recorded in
 ``runs/signoff.csv``). Timing and power rest on the kit's typical-only SRAM views, so they are estimates.
 
 Cause
 -----
 
-``make clock-arrivals-part`` (``scripts/clock_arrivals.tcl``) reads the flow timer's clock arrivals at every register and
-below every clock gate. Its arrivals are late and derated at SS, so they read about 1.08 times sign-off's mean arrival;
-they compare trees and are no sign-off figure. On the first base:
+``make clock-arrivals-part`` (``scripts/clock_arrivals.tcl``) reads the flow timer's clock arrivals at every register
+and below every clock gate. Its arrivals are late and derated at SS, so they read about 1.08 times sign-off's mean
+arrival; they compare trees and are no sign-off figure. On the first base:
 
 - 7,103 of the 8,292 registers sit behind 1,273 clock gates from synthesis, 5.6 registers each, and 1,187 of those gates
   sit behind the 14 gates of the RTL. Each synthesis gate adds its own delay below the tree, about 35 to 41 ps at SS.
 - The tree builder balances every branch to its deepest one. The deepest are a head engine's: its RTL gate's 128 to 144
-  registers and 142 to 145 synthesis gates spread over up to 111 x 105 um, four buffer levels below the gate, and the gate's
-  input is the earliest of the 14 (107.4 ps at the tree stage, where the pool gates, whose registers lie within 40 x 28 um,
-  are padded to 172 to 181 ps).
+  registers and 142 to 145 synthesis gates spread over up to 111 x 105 um, four buffer levels below the gate, and the
+  gate's input is the earliest of the 14 (107.4 ps at the tree stage, where the pool gates, whose registers lie within
+  40 x 28 um, are padded to 172 to 181 ps).
 - With leaf clusters of at most 40 um (``CTS_CLUSTER_DIAMETER``) the tree was 8 to 10 levels deep from the pin
-  (CTS-0102), and the builder's own report gave 269.0 to 305.0 ps with 36.0 ps of skew. Release 1.0's tree, on a placement
-  without spares, had 259.1 to 308.9 ps and 49.8 ps: the latest registers as late as now, and the early ones earlier.
+  (CTS-0102), and the builder's own report gave 269.0 to 305.0 ps with 36.0 ps of skew. Release 1.0's tree, on a
+  placement without spares, had 259.1 to 308.9 ps and 49.8 ps: the latest registers as late as now, and the early ones
+  earlier.
 
 Trees tried
 -----------
 
 Each was built at the tree stage from the same placement, with its setting on make's command line and every other
-setting that of the first base, at 4 threads (the flow's 8 gave the same trees: the 60 um layouts of both levels came out
-byte for byte the same at 4 and at 8 threads); the arrivals are ``make clock-arrivals-part`` at the tree stage.
+setting that of the first base, at 4 threads (the flow's 8 gave the same trees: the 60 um layouts of both levels came
+out byte for byte the same at 4 and at 8 threads); the arrivals are ``make clock-arrivals-part`` at the tree stage.
 
 .. list-table:: Trees on the first base's placement (tree stage, wires estimated; ps)
    :header-rows: 1
@@ -91,10 +92,10 @@ byte for byte the same at 4 and at 8 threads); the arrivals are ``make clock-arr
      - -28.7
 
 A larger skew limit changed nothing, since the builder puts no skew on purpose where hold at a clock gate or a port is
-not checked (CTS-0925). A cluster size of 48 gave the same tree as 32. Stronger gates gave a later and wider tree. Of the
-diameters, only 60 um gave an earlier tree, and the tree does not follow the diameter smoothly. With 60 um the 14 RTL
-gates' inputs came 11 to 50 ps earlier (the head engines' at 86.8 to 117.8 ps), with three or four levels below the head
-engines' gates as before.
+not checked (CTS-0925). A cluster size of 48 gave the same tree as 32. Stronger gates gave a later and wider tree. Of
+the diameters, only 60 um gave an earlier tree, and the tree does not follow the diameter smoothly. With 60 um the 14
+RTL gates' inputs came 11 to 50 ps earlier (the head engines' at 86.8 to 117.8 ps), with three or four levels below the
+head engines' gates as before.
 
 Routed on the same base (flow timer, extracted wires), 40 um gave a mean of 291.6 ps and 60 um 266.8 ps; sign-off's
 ``clocks`` check alone (``--only clocks``) read 245.6 ps on the second. The partition's settings take 60 um (commit
@@ -103,9 +104,9 @@ d87f4b0).
 The base laid out again
 -----------------------
 
-Both levels were laid out again from the first base's placement stages with the new tree: a partition's synthesis,
-placement and spares are those of the first base, and from the tree on it differs. The top, whose synthesis reads the
-partition's timing views, was laid out again from synthesis, so its placement and its spares differ too.
+The partition keeps the first base's synthesis, placement and spares, and differs from the tree on. The top, whose
+synthesis reads the partition's timing views, was laid out again from synthesis, so its placement and its spares differ
+too.
 
 .. code-block:: text
 
@@ -286,8 +287,8 @@ out of reach. The partition's placement, and so its 38 groups and 836 cells, did
 Own checks on the new build
 ---------------------------
 
-``make check-targets``, ``check-test-netlist``, ``check-spares``, ``check-flat-timing``, ``check-power`` and ``check-ir``
-on the working build of commit ef41e8a, before its release run:
+``make check-targets``, ``check-test-netlist``, ``check-spares``, ``check-flat-timing``, ``check-power`` and
+``check-ir`` on the working build of commit ef41e8a, before its release run:
 
 .. code-block:: text
 
@@ -316,8 +317,8 @@ on the working build of commit ef41e8a, before its release run:
 ``make check-floorplan`` on the same build found no fault (partition utilization 53.9% placed, channels 11.976 um west
 and east, chains of 1,036 to 1,037 flops in a partition and 86 to 1,076 at the top).
 
-Flat timing puts the insertion at 426.4 to 503.1 ps at SS (limit 560 ps with the reserve, 595 ps without) with 76.7 ps of
-skew (limit 100 ps), against 457.5 to 556.0 ps and 98.5 ps on the first base; the latest sink is now bank 5's clock pin.
-The own drop check's partition share rose from 0.281% to 0.321% of VDD and from 0.268% to 0.356% of VSS at full load,
-under the 0.4% share; the check takes the activity of the busiest copy in the full-load window, now ``u_part2`` where it
-was ``u_part1``.
+Flat timing puts the insertion at 426.4 to 503.1 ps at SS (limit 560 ps with the reserve, 595 ps without) with 76.7 ps
+of skew (limit 100 ps), against 457.5 to 556.0 ps and 98.5 ps on the first base; the latest sink is now bank 5's clock
+pin. The own drop check's partition share rose from 0.281% to 0.321% of VDD and from 0.268% to 0.356% of VSS at full
+load, under the 0.4% share; the check takes the activity of the busiest copy in the full-load window, now ``u_part2``
+where it was ``u_part1``.
