@@ -228,8 +228,8 @@ hazards of the revision 2 change to ``WALKS_CUT``, and rows 31 to 36 those of th
        of a scanned clock outside every chain they fail the floorplan's scan check.
      - low
      - Spare flops are listed apart in both figures, and their tied clock keeps them out of every scanned clock.
-     - ``make check-gating`` and ``make check-scan`` lines of run release-1.2 (76 spare flops apart in a partition, 42
-       at the top), ``make check-floorplan``
+     - ``make check-gating`` and ``make check-scan`` lines of run release-1.2-3 (76 spare flops apart in a partition, 44
+       at the top; 48 at the top in run release-1.2), ``make check-floorplan``
    * - 35
      - A metal-only fix cannot reach a spare: one under a macro's halo or a placement blockage has no routing room, one
        far from the logic that needs it makes a long wire, and one whose output pin the router cannot reach on M1 to M6
@@ -245,4 +245,4 @@ hazards of the revision 2 change to ``WALKS_CUT``, and rows 31 to 36 those of th
      - low
      - The power and drop checks read the final netlists, spares included, and the SLVT check gives its share with and
        without the spares.
-     - ``make check-power``, ``make check-ir`` and ``make check-slvt`` of run release-1.2
+     - ``make check-power``, ``make check-ir`` and ``make check-slvt`` of runs release-1.2 and release-1.2-3

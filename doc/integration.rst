@@ -457,12 +457,13 @@ channels (11.976 um against 12 um) are met with little room. These weaknesses st
      - spares-1.2
      - It is needed only once a change comes; the stage stops on a cell that no spare can take.
 
-Release 1.2 was judged from its working build, whose whole runs signoff-part-1.2 and signoff-top-1.2 record their
-figures in ``runs/signoff.csv``. Run release-1.2 rebuilt commit 2e5ab34 from a clean clone with the release bars: the
-same GDS, DEF and views (SPEF date lines aside), SIGNOFF PASS at both levels, and every own check passed but
-``check-test-netlist``, which could not read the interface's Revisions table until commit 079db33 (``runs/release-1.2.rst``).
-Run release-1.2-2 then rebuilt commit 521eca3, which holds the fix, the same way: the same GDS, DEF and views again,
-SIGNOFF PASS at both levels and every own check passed, so release 1.2 is that commit (``runs/release-1.2-2.rst``).
+Release 1.2 is commit afee17c, signed off by run release-1.2-3: a clean clone built and judged by ``make signoff
+SIGNOFF_FLAGS="--release -j 14"``, with SIGNOFF PASS at both levels and every own check passing, and the same GDS, DEF and
+views (SPEF date lines aside) as the working build whose whole runs signoff-part-1.2-tree and signoff-top-1.2-tree record
+their figures in ``runs/signoff.csv`` (``runs/release-1.2-3.rst``). Two earlier release runs of 1.2 came first: run
+release-1.2 of commit 2e5ab34 failed on ``check-test-netlist``, which could not read the interface's Revisions table until
+commit 079db33 (``runs/release-1.2.rst``), and run release-1.2-2 of commit 521eca3 passed in full on the first 1.2 base,
+whose partition clock tree missed the plan's 260 ps share (``runs/release-1.2-2.rst``, ``runs/clock-1.2.rst``).
 
 The closure-01 layouts are the working build of commit 7aa299e. Run release-1.0 cloned commit 85af25a, which changes
 only run records and the picture of the routed top against 7aa299e, into an empty folder and built it with

@@ -485,6 +485,19 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 23,212 after synthesis
      - drop 1.08%, power 209.1 mW
      - ``clock-1.2.rst``
+   * - release-1.2-3
+     - afee17c
+     - both, 1.2
+     - clean ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on an empty build, SIGNOFF PASS at both levels (29 and 30
+       checks) and every own check passed; status 0; 1 h 58 min
+     - +35.7 / +38.2
+     - 0
+     - +12.3 / +9.1
+     - 0
+     - 0
+     - 45,611 / 39,721 placed with spares
+     - GDS, DEF and views equal the working build's (clock-1.2); partition clock latency 245.6 ps
+     - ``release-1.2-3.rst``
 
 RTL freeze
 ----------
