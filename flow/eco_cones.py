@@ -729,6 +729,63 @@ def describe(name):
     return f"port {name[1]}"
 
 
+def read_once(tree):
+    """the function of a tree as nested two-input terms on disjoint inputs where it splits so, such as an OA222 as
+    three ORs under two ANDs, else the tree as the library writes it"""
+    names = sorted({node[1] for node in walk(tree) if node[0] == "var"})
+    rows = {bits: evaluate(tree, dict(zip(names, bits))) for bits in itertools.product((0, 1), repeat=len(names))}
+
+    def build(inputs, table):
+        if len(inputs) == 1:
+            if table[(0,)] == 0 and table[(1,)] == 1:
+                return ("var", inputs[0])
+            if table[(0,)] == 1 and table[(1,)] == 0:
+                return ("not", ("var", inputs[0]))
+            return None
+        for size in range(1, len(inputs) // 2 + 1):
+            for first in itertools.combinations(range(len(inputs)), size):
+                second = tuple(index for index in range(len(inputs)) if index not in first)
+                for kind in ("and", "or"):
+                    join = (lambda a, b: a & b) if kind == "and" else (lambda a, b: a | b)
+                    pick = any if kind == "and" else all
+                    left = {tuple(bits[index] for index in first): 0 for bits in table}
+                    right = {tuple(bits[index] for index in second): 0 for bits in table}
+                    for key in left:
+                        left[key] = int(pick(value for bits, value in table.items()
+                                             if tuple(bits[index] for index in first) == key))
+                    for key in right:
+                        right[key] = int(pick(value for bits, value in table.items()
+                                              if tuple(bits[index] for index in second) == key))
+                    if all(join(left[tuple(bits[index] for index in first)],
+                                right[tuple(bits[index] for index in second)]) == value
+                           for bits, value in table.items()):
+                        a = build([inputs[index] for index in first], left)
+                        b = build([inputs[index] for index in second], right)
+                        if a is not None and b is not None:
+                            return (kind, a, b)
+        return None
+
+    # of the function and its complement, the one with fewer terms and inverters
+    direct = build(names, rows)
+    inverse = build(names, {bits: 1 - value for bits, value in rows.items()})
+    found = [candidate for candidate in (direct, ("not", inverse) if inverse is not None else None) if candidate]
+    if not found:
+        return tree
+    return min(found, key=lambda candidate: sum(1 for node in walk(candidate) if node[0] != "var"))
+
+
+def walk(tree):
+    yield tree
+    for child in tree[1:]:
+        if isinstance(child, tuple):
+            yield from walk(child)
+
+
+def kind_of(master):
+    """a cell's function, its name without drive and flavour"""
+    return re.sub(r"x[0-9p]+(DC)?_ASAP7_75t_(R|L|SL)$", "", master)
+
+
 def tcl(text):
     return "{" + text + "}"
 
@@ -750,12 +807,20 @@ def main():
     parser.add_argument("--tries", type=int, default=40, help="terms that the solver tries for one endpoint")
     parser.add_argument("--batch", type=int, default=256, help="endpoints proved in one call of the solver")
     parser.add_argument("--timeout", type=float, default=60, help="seconds for one call of the solver")
+    parser.add_argument("--spare-cells", default="",
+                        help="SPARE_CELLS (kind, master, count): a gate of another kind is built from these kinds")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
     library = Library(args.libs)
+    fields = args.spare_cells.split()
+    spare_masters = {fields[index]: fields[index + 1] for index in range(0, len(fields) - 2, 3)}
+    spare_kinds = {kind_of(master) for master in spare_masters.values()}
+    for kind in ("inv", "and2", "or2", "xor2"):
+        if spare_masters and kind not in spare_masters:
+            fail(f"--spare-cells has no {kind}")
     released = Netlist(args.released, args.top, library, read_registers(args.released_registers))
     changed = Netlist(args.changed, args.top, library, read_registers(args.changed_registers))
     layout = Netlist(args.layout, args.top, library, read_registers(args.released_registers))
@@ -766,7 +831,10 @@ def main():
         for name in [name for name in found if name[0] == "port" and any(fnmatch.fnmatchcase(name[1], pattern)
                                                                           for pattern in args.inserted)]:
             del found[name]
-    missing = sorted(describe(name) for name in set(before) ^ set(after) if name[0] != "gate")
+    # registers that only the changed RTL has are built into the layout with their cones, under the synthesis names
+    new_registers = set(changed.register_of.values()) - set(released.register_of.values())
+    added = {name for name in set(after) - set(before) if name[0] == "register" and name[1] in new_registers}
+    missing = sorted(describe(name) for name in set(before) ^ set(after) if name[0] != "gate" and name not in added)
     if missing:
         fail("endpoints that only one synthesized netlist has: " + ", ".join(missing[:20]))
     regrouped_gates = sorted(describe(name) for name in set(before) ^ set(after) if name[0] == "gate")
@@ -786,7 +854,8 @@ def main():
             total &= value(netlist.pins[netlist.gate_of[gate]].get("ENA"))
         return total
 
-    compared = [name for name in sorted(after, key=describe) if not (name[0] == "gate" and name not in before)]
+    compared = [name for name in sorted(after, key=describe)
+                if not (name[0] == "gate" and name not in before) and name not in added]
     regrouped = [name for name in compared
                  if name[0] == "register" and released.chains[name[1]] != changed.chains[name[1]]]
 
@@ -859,6 +928,8 @@ def main():
 
     def settle(batch):
         nonlocal counterexamples
+        # a state found for another batch may already have marked some of these endpoints
+        batch = [name for name in batch if name not in differing]
         while batch:
             state = formula.solve([[miter(name) for name in batch]], timeout=args.timeout)
             if state is None:
@@ -886,7 +957,23 @@ def main():
     for start in range(0, len(rest), args.batch):
         settle(rest[start:start + args.batch])
 
-    changed_regrouped = [describe(name) for name in regrouped if name in differing]
+    # a register that the changed synthesis loads through its data pin, where the layout gates its clock, keeps the
+    # layout's gate when the changed next state holds the register wherever that gate is shut: its data pin then
+    # takes the changed function
+    behind_kept_gate = set()
+    for name in [name for name in regrouped if name in differing]:
+        if changed.chains[name[1]] or name not in placed:
+            continue
+        loads = [formula.literal("layout", layout, layout.pins[layout.gate_of[gate]].get("ENA"))
+                 for gate in layout.chains.get(name[1], ())]
+        if not loads:
+            continue
+        stored = formula.leaf(("register", name[1]))
+        new = formula.literal("changed", changed, after[name][2])
+        shut = formula.gate("and", [-formula.gate("and", loads), formula.gate("xor", [new, stored])])
+        if formula.solve([[shut]], timeout=args.timeout) is None:
+            behind_kept_gate.add(name)
+    changed_regrouped = [describe(name) for name in regrouped if name in differing and name not in behind_kept_gate]
     if changed_regrouped:
         fail("registers with other clock gates and another next state: " + ", ".join(changed_regrouped[:20]))
     regrouped = [name for name in regrouped if name not in differing]
@@ -944,6 +1031,9 @@ def main():
         if net in created:
             return created[net]
         instance, pin = changed.driver.get(net, (None, None))
+        if changed.register_of.get(instance) in new_registers:
+            build_register(instance)
+            return created[net]
         if instance is None or instance == "port" or instance in changed.register_of \
                 or library.cell(changed.masters[instance])["sequential"]:
             inverse = mask ^ value
@@ -959,6 +1049,11 @@ def main():
             created[net] = output
             return output
         master = changed.masters[instance]
+        if spare_masters and kind_of(master) not in spare_kinds and len(library.outputs(master)) == 1 \
+                and library.inputs(master):
+            inputs = {input_pin: realize(changed.pins[instance][input_pin]) for input_pin in library.inputs(master)}
+            created[net] = build_tree(read_once(parse_function(library.cell(master)["pins"][pin][1])), inputs)
+            return created[net]
         number = next(counter)
         name = f"{args.prefix}_{number}"
         cells.append((name, master))
@@ -973,6 +1068,80 @@ def main():
         for input_pin in library.inputs(master):
             connections.append((name, input_pin, realize(changed.pins[instance][input_pin])))
         return created[net]
+
+    # a gate of a kind that no spare has is built of the spares' kinds, two inputs at a time, so that the change can
+    # go onto spares
+    def build_tree(node, inputs):
+        kind = node[0]
+        if kind == "var":
+            return inputs[node[1]]
+        if kind == "not" and node[1][0] == "not":
+            return build_tree(node[1][1], inputs)
+        if kind == "not" and node[1][0] in ("and", "or") and "nand2" in spare_masters and "nor2" in spare_masters:
+            gate = spare_masters["nand2" if node[1][0] == "and" else "nor2"]
+            sources = [build_tree(node[1][1], inputs), build_tree(node[1][2], inputs)]
+        elif kind == "not":
+            gate = spare_masters["inv"]
+            sources = [build_tree(node[1], inputs)]
+        elif kind in ("and", "or", "xor"):
+            gate = spare_masters[kind + "2"]
+            sources = [build_tree(node[1], inputs), build_tree(node[2], inputs)]
+        else:
+            fail(f"no spare kind builds {node}")
+        number = next(counter)
+        cell = f"{args.prefix}_{number}"
+        output = f"{args.prefix}_net_{number}"
+        cells.append((cell, gate))
+        nets.append(output)
+        for input_pin, source in zip(library.inputs(gate), sources):
+            connections.append((cell, input_pin, source))
+        connections.append((cell, library.outputs(gate)[0], output))
+        return output
+
+    # a new register takes the clock net of a layout register on the same clock behind the same gates, the nearest
+    # that it feeds where there is one, so that it joins the tree at a leaf
+    layout_instance = {name: instance for instance, name in layout.register_of.items()}
+
+    def clock_net(instance, pin):
+        source = changed.pins[instance].get(pin)
+        chain = changed.chains[changed.register_of[instance]]
+        peers = {other for other, name in changed.register_of.items()
+                 if name in layout_instance and changed.pins[other].get(pin) == source
+                 and layout.chains.get(name) == chain}
+        if not peers:
+            fail(f"no register of the layout shares the clock of {instance}")
+        seen = {instance}
+        level = [instance]
+        for _ in range(8):
+            following = []
+            for current in level:
+                for output_pin in library.outputs(changed.masters[current]):
+                    for load, _ in changed.loads.get(changed.pins[current].get(output_pin), []):
+                        if load in seen or load not in changed.masters:
+                            continue
+                        seen.add(load)
+                        if load in peers:
+                            return layout.pins[layout_instance[changed.register_of[load]]][pin]
+                        following.append(load)
+            level = following
+        return layout.pins[layout_instance[changed.register_of[sorted(peers)[0]]]][pin]
+
+    def build_register(instance):
+        master = changed.masters[instance]
+        cells.append((instance, master))
+        for output_pin in library.outputs(master):
+            output_net = changed.pins[instance].get(output_pin)
+            if output_net is None:
+                continue
+            output = f"{args.prefix}_net_{next(counter)}"
+            nets.append(output)
+            connections.append((instance, output_pin, output))
+            created[output_net] = output
+        for input_pin in library.inputs(master):
+            if input_pin in CLOCK_PINS:
+                connections.append((instance, input_pin, clock_net(instance, input_pin)))
+            elif input_pin not in SCAN_PINS:
+                connections.append((instance, input_pin, realize(changed.pins[instance][input_pin])))
 
     # an endpoint that only its inputs mark is changed only where the solver finds a state in which the layout's
     # net differs from the changed function, where the endpoint loads
@@ -1057,10 +1226,94 @@ def main():
     reconnect = []
     joined = []
     shared = {}
+
+    # the registers that keep the layout's clock gate are first sought as that gate with a narrower enable, its old
+    # enable joined by an AND gate with one net of the changed netlist, so that their data pins stay as they are
+    def narrower(gate, sinks):
+        if not small_terms:
+            sizes = {net: cone_size(net, 60) for net in changed.driver if changed.driver[net][0] != "port"}
+            small_terms.extend(sorted((net for net in sizes if sizes[net] < 60), key=lambda net: (sizes[net], net)))
+        enable_net = placed[gate][2]
+        outer = [layout.pins[layout.gate_of[other]].get("ENA") for other in layout.chains[sinks[0]] if other != gate]
+        tried = 0
+        for inverted in (False, True):
+            for term in small_terms:
+                passed = True
+                for states, old_value, new_value in [(simulation, layout_value, changed_value)] + misses:
+                    value = new_value(term) ^ (states.mask if inverted else 0)
+                    load = old_value(enable_net) & value
+                    for net in outer:
+                        load &= old_value(net)
+                    for register in sinks:
+                        stored = states.leaf(("register", register))
+                        kept = (load & old_value(placed[("register", register, "D")][2])) | ((states.mask ^ load) & stored)
+                        if kept != new_value(after[("register", register, "D")][2]):
+                            passed = False
+                            break
+                    if not passed:
+                        break
+                if not passed:
+                    continue
+                tried += 1
+                if tried > args.tries:
+                    return None
+                literal = reuse_formula.literal("changed", changed, term)
+                load = reuse_formula.gate("and", [reuse_formula.literal("layout", layout, enable_net),
+                                                  -literal if inverted else literal]
+                                          + [reuse_formula.literal("layout", layout, net) for net in outer])
+                miters = []
+                for register in sinks:
+                    stored = reuse_formula.leaf(("register", register))
+                    kept = reuse_formula.mux(load, reuse_formula.literal("layout", layout,
+                                                                         placed[("register", register, "D")][2]), stored)
+                    miters.append(reuse_formula.gate("xor", [kept, reuse_formula.literal(
+                        "changed", changed, after[("register", register, "D")][2])]))
+                state = reuse_formula.solve([miters])
+                if state is None:
+                    return term, inverted
+                found = Patterns([state])
+                misses.append((found, found.run(layout), found.run(changed)))
+        return None
+
+    by_gate = {}
+    for name in behind_kept_gate:
+        by_gate.setdefault(layout.chains[name[1]][-1], []).append(name[1])
+    for gate, registers in sorted(by_gate.items(), key=lambda item: sorted(item[1])):
+        sinks = sorted(gate[1])
+        if set(sinks) - set(registers) or gate not in placed:
+            continue
+        found = narrower(gate, sinks)
+        if found is None:
+            continue
+        term, inverted = found
+        instance, pin, net = placed[gate]
+        if (net, term, inverted) in shared:
+            joined.append(f"{describe(gate)}: the same gate as another clock gate on {net}")
+            reconnect.append((gate, instance, pin, net, shared[(net, term, inverted)]))
+            for register in sinks:
+                differing.discard(("register", register, "D"))
+            continue
+        source = realize(term)
+        if inverted:
+            source = invert(source)
+        number = next(counter)
+        cell = f"{args.prefix}_{number}"
+        output = f"{args.prefix}_net_{number}"
+        cells.append((cell, joins["and"][0]))
+        nets.append(output)
+        connections += [(cell, "A", net), (cell, "B", source), (cell, "Y", output)]
+        joined.append(f"{describe(gate)}: and with {term}{' inverted' if inverted else ''}, for {len(sinks)} "
+                      f"registers whose data pins stay")
+        reconnect.append((gate, instance, pin, net, output))
+        shared[(net, term, inverted)] = output
+        for register in sinks:
+            differing.discard(("register", register, "D"))
+
     # gates with few registers first, so that a wide gate can take the term that joined a narrow one
     for name in sorted(differing, key=lambda name: (name[0] != "gate", len(name[1]) if name[0] == "gate" else 0,
                                                     describe(name))):
-        if name[0] == "register" and layout.chains.get(name[1]) != changed.chains[name[1]]:
+        if name[0] == "register" and layout.chains.get(name[1]) != changed.chains[name[1]] \
+                and name not in behind_kept_gate:
             fail(f"{describe(name)} changed, and its clock gates in the layout differ from the changed netlist's")
         instance, pin, net = placed[name]
         found = join(name, net) if name[0] == "gate" else None
@@ -1085,6 +1338,12 @@ def main():
             source = realize(after[name][2])
         if source != net:
             reconnect.append((name, instance, pin, net, source))
+
+    # a new register that no changed cone reads is built all the same
+    built = {cell for cell, _ in cells}
+    for instance in sorted(changed.register_of):
+        if changed.register_of[instance] in new_registers and instance not in built:
+            build_register(instance)
 
     # the gates that the patch leaves without a load, as the layout stage removes them, and the nets that it touches
     loads = {net: set(items) for net, items in layout.loads.items()}
@@ -1150,6 +1409,9 @@ def main():
         report.write(f"endpoints changed {len(reconnect)}\n")
         report.write(f"reused nets proved by the solver {sum(proved.values())} of {len(proved)}\n")
         report.write(f"cells added {len(cells)}\n")
+        report.write(f"registers added {len(new_registers)}\n")
+        for name in sorted(new_registers):
+            report.write(f"register added: {name}\n")
         report.write(f"cells left without a load {len(dead)}\n")
         report.write(f"nets touched {len(touched)}\n")
         report.write(f"nets added {len(nets)}\n")
@@ -1163,6 +1425,9 @@ def main():
         for line in joined:
             report.write(f"joined with the old net: {line}\n")
         report.write(f"registers under other clock gates with the same next state {len(regrouped)}\n")
+        report.write(f"changed registers that keep the layout's clock gate {len(behind_kept_gate)}\n")
+        for name in sorted(behind_kept_gate, key=describe):
+            report.write(f"keeps the layout's clock gate: {describe(name)}\n")
         for name in regrouped_gates:
             report.write(f"clock gate of one synthesis only: {name}\n")
         for name in regrouped:

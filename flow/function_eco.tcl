@@ -49,27 +49,43 @@ proc eco_reconnect {instance pin name} {
     if {$inst eq "NULL"} {
         error "function: no instance $instance"
     }
+    # a kept cell, such as a port buffer, keeps its mark
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
+        set kept_net [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $kept_net
         dict set touched [$old getName] $old
         lappend left $old
     }
     set net [find_net $name]
     $iterm connect $net
+    $inst setDoNotTouch $kept
     dict set touched $name $net
     lappend endpoints "$instance/$pin"
 }
 
+# an output port keeps its net and its buffer, whose input takes the new function
 proc eco_port {port name} {
     global block touched endpoints left
     set bterm [$block findBTerm $port]
     set old [$bterm getNet]
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set buffer [$driver getInst]
+        eco_reconnect [$buffer getName] A $name
+        return
+    }
+    $old setDoNotTouch 0
     dict set touched [$old getName] $old
     lappend left $old
     set net [find_net $name]
     $bterm connect $net
+    $net setDoNotTouch 1
     dict set touched $name $net
     lappend endpoints $port
 }
@@ -177,14 +193,15 @@ proc centre {inst} {
 }
 
 # spares
-# in a metal-only change each new cell's function goes onto the nearest free spare of the same function (the cell's
-# name without its drive and flavour), whose pins take the new cell's nets and leave their tie net. the new cell goes,
-# so no cell is added, moved or removed
+# each new cell's function goes onto the nearest free spare of the same function (the cell's name without its drive
+# and flavour) within FUNCTION_SPARE_REACH um, whose pins take the new cell's nets and leave their tie net, and the new
+# cell goes. a cell with no such spare stays a new cell, which a metal-only change cannot have
 proc function_of {master} {
     regsub {x[0-9p]+(DC)?_ASAP7_75t_(R|L|SL)$} $master "" kind
     return $kind
 }
-if {$metal_only} {
+set spare_reach [expr {$::env(FUNCTION_SPARE_REACH) * [$block getDbUnitsPerMicron]}]
+if {$metal_only || $::env(FUNCTION_SPARES)} {
     set free [dict create]
     foreach inst [$block getInsts] {
         if {![string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
@@ -204,68 +221,139 @@ if {$metal_only} {
     foreach inst $new_cells {
         dict set new_names [$inst getName] 1
     }
+
+    # a spare is taken only where every register keeps a free spare of its kind within the plan's reach, and each
+    # register that late fixes are likeliest to touch within the nearer reach, so the layout stays ready for the next fix
+    set unit [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(CHECK_SPARE_REACH) * $unit}]
+    set hot_reach [expr {$::env(CHECK_SPARE_HOT_REACH) * $unit}]
+    set registers {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp $::env(SPARE_REGISTER_CELLS) [[$inst getMaster] getName]] || [string match "$::env(SPARE_PREFIX)*" $name]} {
+            continue
+        }
+        set hot 0
+        foreach pattern $::env(SPARE_HOT) {
+            if {[string match $pattern $name]} {
+                set hot 1
+                break
+            }
+        }
+        lappend registers [list {*}[centre $inst] $hot]
+    }
+    proc keeps_reach {others} {
+        upvar registers registers reach reach hot_reach hot_reach
+        set centres {}
+        foreach spare $others {
+            lappend centres [centre $spare]
+        }
+        foreach register $registers {
+            lassign $register x y hot
+            set limit [expr {$hot ? $hot_reach : $reach}]
+            set near 0
+            foreach point $centres {
+                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $limit} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                return 0
+            }
+        }
+        return 1
+    }
+    set refused 0
+
+    # a cell whose every neighbour is new waits for a later pass, when some of them may stand on spares
     set mapped {}
-    foreach inst $new_cells {
-        set kind [function_of [[$inst getMaster] getName]]
-        set xs 0
-        set ys 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {[dict exists $new_names [$neighbour getName]] || ![$neighbour isPlaced]} continue
-                lassign [centre $neighbour] x y
-                set xs [expr {$xs + $x}]
-                set ys [expr {$ys + $y}]
-                incr count
+    set kept {}
+    set waiting $new_cells
+    for {set pass 0} {$pass < 4 && [llength $waiting]} {incr pass} {
+        set cells $waiting
+        set waiting {}
+        foreach inst $cells {
+            set kind [function_of [[$inst getMaster] getName]]
+            set xs 0
+            set ys 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {[dict exists $new_names [$neighbour getName]] || ![$neighbour isPlaced]} continue
+                    lassign [centre $neighbour] x y
+                    set xs [expr {$xs + $x}]
+                    set ys [expr {$ys + $y}]
+                    incr count
+                }
             }
-        }
-        if {!$count || ![dict exists $free $kind] || ![llength [dict get $free $kind]]} {
-            error "function: no free spare $kind within reach of [$inst getName]"
-        }
-        set x [expr {$xs / $count}]
-        set y [expr {$ys / $count}]
-        set best ""
-        foreach spare [dict get $free $kind] {
-            lassign [centre $spare] sx sy
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $spare
-                set best_distance $distance
+            set best ""
+            if {$count && [dict exists $free $kind]} {
+                set x [expr {$xs / $count}]
+                set y [expr {$ys / $count}]
+                set candidates {}
+                foreach spare [dict get $free $kind] {
+                    lassign [centre $spare] sx sy
+                    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+                    if {$distance <= $spare_reach} {
+                        lappend candidates [list $distance $spare]
+                    }
+                }
+                foreach candidate [lsort -real -index 0 $candidates] {
+                    lassign $candidate distance spare
+                    if {[keeps_reach [lsearch -all -inline -not -exact [dict get $free $kind] $spare]]} {
+                        set best $spare
+                        set best_distance $distance
+                        break
+                    }
+                    incr refused
+                }
             }
-        }
-        dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-        $best setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set target [$best findITerm [[$iterm getMTerm] getName]]
-            if {$target eq "NULL"} {
-                error "function: spare [$best getName] has no pin [[$iterm getMTerm] getName]"
+            if {$best eq ""} {
+                if {!$count && $pass < 3} {
+                    lappend waiting $inst
+                    continue
+                }
+                if {$metal_only} {
+                    error "function: no free spare $kind within reach of [$inst getName]"
+                }
+                lappend kept $inst
+                continue
             }
-            set old [$target getNet]
-            if {$old ne "NULL"} {
-                $old setDoNotTouch 0
-                $target disconnect
-                $old setDoNotTouch 1
-                dict set touched [$old getName] $old
+            dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+            $best setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set target [$best findITerm [[$iterm getMTerm] getName]]
+                if {$target eq "NULL"} {
+                    error "function: spare [$best getName] has no pin [[$iterm getMTerm] getName]"
+                }
+                set old [$target getNet]
+                if {$old ne "NULL"} {
+                    $old setDoNotTouch 0
+                    $target disconnect
+                    $old setDoNotTouch 1
+                    dict set touched [$old getName] $old
+                }
+                $iterm disconnect
+                $target connect $net
+                dict set touched [$net getName] $net
             }
-            $iterm disconnect
-            $target connect $net
-            dict set touched [$net getName] $net
+            $best setDoNotTouch 1
+            lappend mapped [format "%s %s %s %.1f" [$inst getName] [[$inst getMaster] getName] [$best getName] \
+                [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+            odb::dbInst_destroy $inst
         }
-        $best setDoNotTouch 1
-        lappend mapped [format "%s %s %s %.1f" [$inst getName] [[$inst getMaster] getName] [$best getName] \
-            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-        odb::dbInst_destroy $inst
     }
     set file [open $patch/spares_used.txt w]
     puts $file [join $mapped \n]
     close $file
-    puts "function: [llength $mapped] new cells put onto spares"
-    set new_cells {}
+    puts "function: [llength $mapped] new cells put onto spares, [llength $kept] added, $refused spares passed over to keep the reach"
+    set new_cells $kept
 }
 
 # placement

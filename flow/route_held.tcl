@@ -202,10 +202,16 @@ proc route_patch {touched_var movable report} {
             foreach violation [route_violations $drc] {
                 lassign $violation nets x1 y1 x2 y2
                 set cells [near_movable $movable $nets $x1 $y1 $x2 $y2]
+                # a cell that has moved twice stays, and the held nets of its violation are routed again instead
+                set settled 0
                 foreach name $cells {
-                    dict set move $name "a violation at $x1 $y1"
+                    if {[dict exists $moves $name] && [dict get $moves $name] >= 2} {
+                        set settled 1
+                    } else {
+                        dict set move $name "a violation at $x1 $y1"
+                    }
                 }
-                if {[llength $cells] == 0} {
+                if {[llength $cells] == 0 || $settled} {
                     foreach name $nets {
                         if {![dict exists $touched $name]} {
                             dict set free $name 1

@@ -53,6 +53,8 @@ def main():
                         help="the spare stage's layout, whose spare cells the final layout must keep in place")
     parser.add_argument("--macro-lef", nargs="+", required=True, type=pathlib.Path, help="macro and block LEFs")
     parser.add_argument("--halo", required=True, type=float, help="um kept clear around every macro")
+    parser.add_argument("--used", type=pathlib.Path,
+                        help="spares that a functional change has taken (its spares_used.txt: cell, master, spare, um)")
     parser.add_argument("--list", type=pathlib.Path,
                         help="hand-off spare list (TSV), written only when the check passes")
     args = parser.parse_args()
@@ -140,6 +142,19 @@ def main():
     if not spares:
         fail(f"no spare cells named {args.prefix}* in {args.layout}")
 
+    # spares that a change has taken carry its nets, and the reach is judged on the free ones
+    used = set()
+    if args.used:
+        if not args.used.is_file():
+            fail(f"no {args.used}")
+        for line in args.used.read_text().splitlines():
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 4 or fields[2] not in spares:
+                fail(f"{args.used}: unparsed line '{line.strip()[:60]}'")
+            used.add(fields[2])
+
     # groups and kinds
     members = collections.defaultdict(dict)
     for instance, (group, kind, index, master, place) in spares.items():
@@ -170,6 +185,8 @@ def main():
 
     tie_nets = set()
     for instance, (group, kind, index, master, place) in sorted(spares.items()):
+        if instance in used:
+            continue
         pins = design.pins.get(instance, {})
         for pin in inputs(master):
             if pins.get(pin) is None:
@@ -196,7 +213,7 @@ def main():
         drivers = []
         loads = 0
         for instance, pin in net_pins[net]:
-            spare = spares.get(instance)
+            spare = spares.get(instance) if instance not in used else None
             if spare is None:
                 faults.append(f"net {net} of spare inputs reaches {pin_name(instance, pin)}, not a spare")
                 continue
@@ -283,7 +300,8 @@ def main():
 
     centres = {kind: [] for kind in kinds}
     for instance, (group, kind, index, master, place) in spares.items():
-        centres[kind].append(centre(master, place))
+        if instance not in used:
+            centres[kind].append(centre(master, place))
     for kind in centres:
         centres[kind].sort()
 
@@ -365,10 +383,11 @@ def main():
         decimals = max(0, math.ceil(math.log10(units)))
         try:
             with open(args.list, "w") as listing:
-                listing.write("instance\tmaster\tgroup\tkind\tx_um\ty_um\torientation\n")
+                listing.write("instance\tmaster\tgroup\tkind\tx_um\ty_um\torientation\tstate\n")
                 for instance, (group, kind, index, master, place) in sorted(spares.items()):
                     listing.write(f"{instance}\t{master}\t{group}\t{kind}\t{place.x / units:.{decimals}f}\t"
-                                  f"{place.y / units:.{decimals}f}\t{place.orientation}\n")
+                                  f"{place.y / units:.{decimals}f}\t{place.orientation}\t"
+                                  f"{'used' if instance in used else 'free'}\n")
         except OSError as error:
             fail(f"cannot write {args.list}: {error}")
         print(f"spare list: {args.list}")
@@ -377,7 +396,8 @@ def main():
 
     all_worst = max((worst[False][0], kind) for kind, worst in largest.items())
     hot_worst = max((worst[True][0], kind) for kind, worst in largest.items())
-    summary = (f"{len(members)} of {args.groups} groups, {len(spares)} cells of {per_group * args.groups}, "
+    summary = (f"{len(members)} of {args.groups} groups, {len(spares)} cells of {per_group * args.groups}"
+               f"{f' ({len(used)} used)' if args.used else ''}, "
                f"largest distance {all_worst[0]:.1f} um ({all_worst[1]}; limit {args.reach:g}), "
                f"hot {hot_worst[0]:.1f} um ({hot_worst[1]}; limit {args.hot_reach:g}), "
                f"tie fanout {largest_fanout[0]} (limit {args.tie_fanout})")
