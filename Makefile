@@ -18,7 +18,7 @@ PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
 ifndef LEVEL
-.PHONY: all ci signoff handoff power-sources eco-sources function-part function-top frozen-except $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
+.PHONY: all ci signoff own-checks handoff power-sources eco-sources function-part function-top frozen-except $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
         early-part early-top clean-part clean-top FORCE
 
 all: place-part place-top
@@ -34,41 +34,73 @@ power-sources: floorplan-top
 
 # both levels to GDS with their spare cells and hand-off views, each level's whole sign-off run, then the project's own
 # target checks on the final netlists and layouts. every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--release applies the release bars. releases 1.0 and 1.1 are built from their own commits
-FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.def \
-	CHECK_GATING_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v \
-	CHECK_SCAN_NETLIST_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v \
-	CHECK_TEST_NETLIST_$(level)=$(BUILD)/pme_$(call lower,$(level))/final.v)
+# SIGNOFF_FLAGS=--release applies the release bars. release 1.3 (the default) builds the 1.2 layouts, applies both
+# functional ECOs and signs off the 1.3 layouts; RELEASE=1.2 builds and signs off the 1.2 layouts alone. releases 1.0
+# and 1.1 are built from their own commits
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.2)
+RELEASE_BUILD := $(BUILD)
+RELEASE_CONFIGS := signoff/pme_part.toml signoff/pme_top.toml
+RELEASE_HANDOFF := handoff-part handoff-top
+RELEASE_CHECKS :=
+RELEASE_FROZEN :=
+else ifeq ($(RELEASE),1.3)
+RELEASE_BUILD := $(FUNCTION_BUILD)
+RELEASE_CONFIGS := signoff/pme_part_eco.toml signoff/pme_top_eco.toml
+RELEASE_HANDOFF := function-top
+RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_BUILD)/src/rtl CHECK_DESIGN=designs/pme_top_eco.json CHECK_BENCH=$(FUNCTION_BUILD)/src
+RELEASE_FROZEN := pme_part pme_top
+else
+$(error RELEASE is 1.2 or 1.3)
+endif
+FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.def \
+	CHECK_GATING_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v \
+	CHECK_SCAN_NETLIST_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v \
+	CHECK_SCAN_CHAINS_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/scan_chains.tsv \
+	CHECK_TEST_NETLIST_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v) \
+	CHECK_PART_VIEWS=$(RELEASE_BUILD)/pme_part/abstract CHECK_OUT=$(RELEASE_BUILD)/checks $(RELEASE_CHECKS)
 lower = $(subst PART,part,$(subst TOP,top,$(1)))
 SIGNOFF_FLAGS ?=
-signoff: handoff-part handoff-top
+signoff: $(RELEASE_HANDOFF)
 	@status=0; \
 	scripts/power_sources.py --check || status=1; \
-	for config in signoff/pme_part.toml signoff/pme_top.toml; do \
+	$(if $(RELEASE_FROZEN),scripts/power_sources.py --check --config signoff/pme_top_eco.toml || status=1;) \
+	for level in $(RELEASE_FROZEN); do \
+		scripts/frozen_except.py --check --removed $(FUNCTION_BUILD)/$$level/function/removed.txt \
+			--cones $(FUNCTION_BUILD)/$$level/function/cones.txt \
+			--config signoff/$${level}_eco.toml || status=1; \
+	done; \
+	for config in $(RELEASE_CONFIGS); do \
 		signoff run $$config $(SIGNOFF_FLAGS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory own-checks RELEASE=$(RELEASE) || status=1; \
+	exit $$status
+
+# the project's own target checks on the release's final netlists and layouts, every one run
+own-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-test-netlist $(FINAL_CHECKS) || status=1; \
-	for check in check-spares check-flat-timing check-power check-ir; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	$(MAKE) --no-print-directory check-spares RELEASE=$(RELEASE) || status=1; \
+	for check in check-flat-timing check-power check-ir; do \
+		$(MAKE) --no-print-directory $$check $(FINAL_CHECKS) CHECK_BUILD=$(RELEASE_BUILD) || status=1; \
 	done; \
 	exit $$status
 
-# a functional change as an ECO on the released layouts: the patches of eco/ applied to a copy of the sources. release
-# 1.2 carries no patch
+# a functional change as an ECO on the released layouts: the patches of eco/ applied to a copy of the sources
 FUNCTION_PATCHES := $(wildcard eco/*.patch)
 eco-sources: $(FUNCTION_BUILD)/src/patched
-$(FUNCTION_BUILD)/src/patched: $(FUNCTION_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv)
+$(FUNCTION_BUILD)/src/patched: $(FUNCTION_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.sv tests/*/*)
 	@test -n "$(FUNCTION_PATCHES)" || { echo "eco-sources: eco/ holds no patch"; exit 1; }
 	@rm -rf $(FUNCTION_BUILD)/src && mkdir -p $(FUNCTION_BUILD)/src
-	@cp -r rtl tb model $(FUNCTION_BUILD)/src/
+	@cp -r rtl tb model tests $(FUNCTION_BUILD)/src/
 	@cd $(FUNCTION_BUILD)/src && for patch in $(abspath $(FUNCTION_PATCHES)); do \
 		if [ -s $$patch ]; then patch -p1 -s --no-backup-if-mismatch < $$patch || exit 1; fi; \
 	done
 	@touch $@
 
-# each level's 1.1 layout comes from its routed 1.0 layout, and the top's links the 1.1 partition views. the
-# partition's 1.1 netlist is proved equal to the changed RTL, as its stitched netlist is in CI
+# each level's 1.3 layout comes from its routed 1.2 layout, and the top's links the 1.3 partition views. each level's
+# 1.3 netlist is proved equal to the changed RTL's synthesis
 FUNCTION_RTL = $(addprefix $(FUNCTION_BUILD)/src/,$(RTL_FILES))
 eco_level = $(MAKE) --no-print-directory LEVEL=$(1) BUILD=$(FUNCTION_BUILD) FUNCTION_START=$(BUILD)/$(1) RTL_FILES="$(FUNCTION_RTL)"
 function-part: eco-sources final-part
@@ -95,8 +127,8 @@ frozen-except: function-top
 			--cones $(FUNCTION_BUILD)/$$level/function/cones.txt --config signoff/$${level}_eco.toml; \
 	done
 
-# the views handed to chip integration, for the top and for the partition inside it
-handoff: handoff-part handoff-top
+# the views handed to chip integration, for the top and for the partition inside it, of the release that RELEASE names
+handoff: $(RELEASE_HANDOFF)
 
 check-floorplan-part:
 	@$(MAKE) --no-print-directory LEVEL=pme_part check-floorplan
@@ -240,19 +272,21 @@ function-proof: $(B)/function.odb
 	$(call run,function_proof,$(EQUIV_NETLISTS) $(B))
 $(B)/sums/function_cones: $(B)/synth/synth.v $(FUNCTION_START)/final.odb FORCE
 	$(call checksum,$^ $(FUNCTION_START)/synth/synth.v $(FUNCTION_START)/synth/registers.tsv $(B)/synth/registers.tsv \
-		flow/eco_cones.py scripts/layout_reader.py,FUNCTION_% SAT $(STAGE_VARS))
+		flow/eco_cones.py scripts/layout_reader.py,FUNCTION_% SAT SPARE_CELLS $(STAGE_VARS))
 $(B)/function/patch.tcl: $(B)/sums/function_cones
 	$(call run,function_cones,python3 flow/eco_cones.py --top $(DESIGN) --libs $(LIBS) $(MACRO_LIBS) \
 		--released $(FUNCTION_START)/synth/synth.v --released-registers $(FUNCTION_START)/synth/registers.tsv \
 		--changed $(B)/synth/synth.v --changed-registers $(B)/synth/registers.tsv --layout $(FUNCTION_START)/final.v \
-		--inserted '$(SCAN_OUT_PORT)*' --prefix $(FUNCTION_PREFIX) --solver "$(SAT)" --out $(B)/function)
+		--inserted '$(SCAN_OUT_PORT)*' --prefix $(FUNCTION_PREFIX) --solver "$(SAT)" \
+		$(if $(filter 1,$(FUNCTION_METAL_ONLY) $(FUNCTION_SPARE_KINDS)),--spare-cells "$(SPARE_CELLS)") --out $(B)/function)
 # a new cell whose pin the held wires shut in is moved at most this many times, each time off a blockage this many
 # microns wider than the cell on either side (flow/function_eco.tcl)
 export PIN_REACH_TRIES := 8
 export PIN_REACH_MOVE := 2
 $(B)/sums/function_patch: $(B)/function/patch.tcl FORCE
 	$(call checksum,$^ $(FUNCTION_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl flow/route_held.tcl,ROUTE_CLOCK_LAYERS \
-		%_ROUTING_LAYER PIN_REACH_% FUNCTION_METAL_ONLY SPARE_PREFIX $(STAGE_VARS))
+		%_ROUTING_LAYER PIN_REACH_% FUNCTION_METAL_ONLY FUNCTION_SPARE% SPARE_PREFIX SPARE_HOT \
+		SPARE_REGISTER_CELLS CHECK_SPARE% $(STAGE_VARS))
 # the scan chains and the bump array are the released layout's
 $(B)/function_patch.odb: $(B)/sums/function_patch
 	@cp $(wildcard $(FUNCTION_START)/scan_chains.tsv $(FUNCTION_START)/bumps.tsv) $(B)/
@@ -291,12 +325,15 @@ $(B)/handoff/$(DESIGN).gds: $(addprefix $(B)/handoff/$(DESIGN)_,func.sdc shift.s
 	cp $(B)/abstract/$(DESIGN).lef $(B)/abstract/$(DESIGN)_*.lib $(B)/handoff/
 
 # checks
+# after a functional change the spares are those of the released layout's spare stage, less the ones the change took
 CHECK_SPARES_DEF ?= $(B)/final.def
 CHECK_SPARES_LIST ?=
+CHECK_SPARES_STAGE := $(if $(FUNCTION_START),$(FUNCTION_START),$(B))
 spare-check: $(CHECK_SPARES_DEF)
 	@scripts/check_spares.py --level $(LEVEL) --def $(CHECK_SPARES_DEF) --lef $(CELL_LEFS) --prefix $(SPARE_PREFIX) \
 		--cells "$(SPARE_CELLS)" --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) --tie-fanout $(SPARE_TIE_FANOUT) \
-		--groups-report $(B)/reports/spare_groups.rpt --stage-def $(B)/spares.def --macro-lef $(MACRO_LEFS) \
+		--groups-report $(CHECK_SPARES_STAGE)/reports/spare_groups.rpt --stage-def $(CHECK_SPARES_STAGE)/spares.def \
+		$(if $(FUNCTION_START),--used $(B)/function/spares_used.txt) --macro-lef $(MACRO_LEFS) \
 		--halo $(FP_MACRO_HALO) --reach $(CHECK_SPARE_REACH) \
 		--hot-reach $(CHECK_SPARE_HOT_REACH) --hot $(foreach pattern,$(SPARE_HOT),'$(pattern)') $(if $(CHECK_SPARES_LIST),--list $(CHECK_SPARES_LIST))
 
@@ -414,12 +451,15 @@ check-scan:
 check-idle-enables:
 	@CHECK_OUT=$(CHECK_OUT)/idle scripts/check_idle_enables.sh $(CHECK_RTL)
 
-# the spares of each final layout against the plan: kinds and groups, tied inputs, open outputs and their reach
+# the spares of each final layout of the release against the plan: kinds and groups, tied inputs, open outputs and
+# their reach
 .PHONY: check-spares
 check-spares:
 	@status=0; \
-	$(MAKE) --no-print-directory LEVEL=pme_part spare-check || status=1; \
-	$(MAKE) --no-print-directory LEVEL=pme_top spare-check || status=1; \
+	for level in pme_part pme_top; do \
+		$(if $(filter 1.3,$(RELEASE)),$(call eco_level,$$level),$(MAKE) --no-print-directory LEVEL=$$level) spare-check \
+			|| status=1; \
+	done; \
 	exit $$status
 
 # the test access port and the memory BIST through the final netlists, the partition's in each of its instances

@@ -1336,7 +1336,13 @@ def main():
             source = output
         else:
             source = realize(after[name][2])
-        if source != net:
+        if source != net and instance == "port" and net in layout.driver \
+                and layout.masters.get(layout.driver[net][0], "").startswith("BUF"):
+            # an output port keeps its net and its buffer, whose input takes the new function
+            buffer = layout.driver[net][0]
+            input_pin = library.inputs(layout.masters[buffer])[0]
+            reconnect.append((name, buffer, input_pin, layout.pins[buffer][input_pin], source))
+        elif source != net:
             reconnect.append((name, instance, pin, net, source))
 
     # a new register that no changed cone reads is built all the same

@@ -96,12 +96,17 @@ export SPARE_HOT := *state_q* *valid_q* *count_q* *credit* *busy_q* *runnable_q*
 export CHECK_SPARE_REACH := 35
 export CHECK_SPARE_HOT_REACH := 25
 
-# functional change on the routed layout (release 1.1): names of the cells and nets that it adds
-export FUNCTION_PREFIX := rev2
-# the change after release 1.2 is made in the metal layers alone: the patch's cells go onto the spares
-export FUNCTION_METAL_ONLY := 1
+# functional change on the routed layout: names of the cells and nets that it adds
+export FUNCTION_PREFIX := fix
+# the repair of release 1.3 puts each gate of the patch onto the nearest free spare of its kind within the plan's
+# reach and adds the rest. built of the spares' kinds alone (FUNCTION_METAL_ONLY = 1), its two 3-input ORs take four
+# OR2 spares up to 19 um away, which misses setup by 15 ps and leaves hot registers 29 um from a free OR2
+export FUNCTION_METAL_ONLY := 0
+export FUNCTION_SPARES := 1
+export FUNCTION_SPARE_KINDS := 0
+export FUNCTION_SPARE_REACH := $(CHECK_SPARE_REACH)
 
-# repair after the functional patch (release 1.1). the patch's nets are routed around held wires, so they run longer
+# repair after a functional patch. the patch's nets are routed around held wires, so they run longer
 # than on a free layout; setup keeps 5 ps in hand over the flow's timer, which reads within 0.3 ps of sign-off here
 export PATCH_SETUP_MARGIN := 5
 export PATCH_HOLD_MARGIN := 5

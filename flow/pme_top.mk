@@ -1,5 +1,6 @@
 export DESIGN := pme_top
-export SDC := constraints/pme_top.sdc
+# a functional change on the routed layout adds the constraints of the paths that it makes
+export SDC := $(if $(FUNCTION_START),constraints/pme_top_eco.sdc,constraints/pme_top.sdc)
 MACROS := fakeram7_256x256
 PART_VIEWS := $(BUILD)/pme_part/abstract
 BLOCK_LIBS_SS := $(PART_VIEWS)/pme_part_ss.lib
@@ -168,13 +169,20 @@ export ECO_VT_SHARE := 26
 export ECO_VT_SLACK := 60
 export ECO_ROUNDS := 6
 
-# functional change on the routed layout (release 1.1): names of the cells and nets that it adds
-export FUNCTION_PREFIX := rev2
-# the change after release 1.2 is made in the metal layers alone: the patch's cells go onto the spares
-export FUNCTION_METAL_ONLY := 1
+# functional change on the routed layout: names of the cells and nets that it adds
+export FUNCTION_PREFIX := fix
+# the repair of release 1.3 builds its gates of the spares' kinds and puts each onto the nearest free spare of its
+# kind within the plan's reach. the rest are added, among them two registers with an asynchronous clear, which no
+# spare kind has. new complex gates beside the register bridge found no pin access among the held wires there
+export FUNCTION_METAL_ONLY := 0
+export FUNCTION_SPARES := 1
+export FUNCTION_SPARE_KINDS := 1
+export FUNCTION_SPARE_REACH := $(CHECK_SPARE_REACH)
 
-# repair after the functional patch (release 1.1), with the margins of the 1.0 repair
-export PATCH_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
+# repair after a functional patch, with the margins of the base layout's repair
+# the repair of release 1.3 taps rst_n and the core reset flop near their roots, so its repair buffers them for the
+# 25 ps of setup that release 1.2 keeps
+export PATCH_SETUP_MARGIN := 25
 export PATCH_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 export PATCH_ROUNDS := $(ECO_ROUNDS)
 
