@@ -1416,8 +1416,8 @@ def main():
         report.write(f"reused nets proved by the solver {sum(proved.values())} of {len(proved)}\n")
         report.write(f"cells added {len(cells)}\n")
         report.write(f"registers added {len(new_registers)}\n")
-        for name in sorted(new_registers):
-            report.write(f"register added: {name}\n")
+        for instance in sorted(instance for instance, name in changed.register_of.items() if name in new_registers):
+            report.write(f"register added: {instance}\n")
         report.write(f"cells left without a load {len(dead)}\n")
         report.write(f"nets touched {len(touched)}\n")
         report.write(f"nets added {len(nets)}\n")
