@@ -48,7 +48,8 @@ else ifeq ($(RELEASE),1.3)
 RELEASE_BUILD := $(FUNCTION_BUILD)
 RELEASE_CONFIGS := signoff/pme_part_eco.toml signoff/pme_top_eco.toml
 RELEASE_HANDOFF := function-top
-RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_BUILD)/src/rtl CHECK_DESIGN=designs/pme_top_eco.json CHECK_BENCH=$(FUNCTION_BUILD)/src
+RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_BUILD)/src/rtl CHECK_DESIGN=designs/pme_top_eco.json CHECK_BENCH=$(FUNCTION_BUILD)/src \
+	CHECK_TOP_SDC=constraints/pme_top_eco.sdc
 RELEASE_FROZEN := pme_part pme_top
 else
 $(error RELEASE is 1.2 or 1.3)
@@ -485,11 +486,12 @@ CHECK_PNR = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 CHECK_MACROS := fakeram_256x128 fakeram7_64x21 fakeregfile_128x64 fakeram7_256x256
 CHECK_PART_VIEWS ?= $(BUILD)/pme_part/abstract
 CHECK_TIMING_LIMITS ?=
+CHECK_TOP_SDC ?= constraints/pme_top.sdc
 check_flat_timing = scripts/check_flat_timing.py --corner $(1) --pnr "$(CHECK_PNR)" --libs $(LIBS_$(1)) \
 	--tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --macros $(CHECK_MACROS) \
 	--kit-dir $(KIT_DIR) --rc-tcl $(RC_TCL) --rcx-rules $(RCX_RULES) --build $(CHECK_BUILD) \
 	--part-lib $(CHECK_PART_VIEWS)/pme_part_$(2).lib --part-lef $(CHECK_PART_VIEWS)/pme_part.lef \
-	--out $(CHECK_OUT)/flat/$(1) $(CHECK_TIMING_LIMITS)
+	--top-sdc $(CHECK_TOP_SDC) --out $(CHECK_OUT)/flat/$(1) $(CHECK_TIMING_LIMITS)
 
 check-flat-timing:
 	@status=0; \

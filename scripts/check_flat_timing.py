@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--build", default=pathlib.Path("build"), type=pathlib.Path)
     parser.add_argument("--part-lib", required=True, type=pathlib.Path, help="the partition's view at this corner")
     parser.add_argument("--part-lef", required=True, type=pathlib.Path)
+    parser.add_argument("--top-sdc", default="constraints/pme_top.sdc", help="the top's constraints")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--max-insertion-ps", type=float, default=595.0)
     parser.add_argument("--max-skew-ps", type=float, default=100.0)
@@ -79,7 +80,7 @@ def main():
         "PART_NETLIST": str(levels["pme_part"]["netlist"]),
         "TOP_SPEF": str(spefs["pme_top"]),
         "PART_SPEF": str(spefs["pme_part"]),
-        "TOP_SDC": "constraints/pme_top.sdc",
+        "TOP_SDC": args.top_sdc,
         "PART_SDC": "constraints/pme_part.sdc",
         "PART_LEF": str(args.part_lef),
         "PART_LIB": str(args.part_lib),
