@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
 }
 
-proc function_round {round setup hold} {
+proc function_round {round setup hold slews} {
     global block reports
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -22,6 +22,9 @@ proc function_round {round setup hold} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(ROUTE_CLOCK_LAYERS)
     global_route -start_incremental
     # each repair runs only on a miss, since the hold repair also pads endpoints that meet their margin narrowly
+    if {$slews} {
+        repair_design
+    }
     if {$setup < $::env(PATCH_SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN)
     }
@@ -71,14 +74,16 @@ for {set round 1} {$round <= $::env(PATCH_ROUNDS)} {incr round} {
     report_stage function_round$round
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-    puts "function: round $round starts at setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-    if {$setup >= $::env(PATCH_SETUP_MARGIN) && $hold >= $::env(PATCH_HOLD_MARGIN)} break
+    set slews [sta::max_slew_violation_count]
+    puts "function: round $round starts at setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews pins over\
+        their slew limit"
+    if {$setup >= $::env(PATCH_SETUP_MARGIN) && $hold >= $::env(PATCH_HOLD_MARGIN) && !$slews} break
     # repair would add cells, which a metal-only change cannot: its misses stand for sign-off to judge
     if {$::env(FUNCTION_METAL_ONLY)} {
         puts "function: metal-only change, no repair"
         break
     }
-    lappend rerouted {*}[function_round $round $setup $hold]
+    lappend rerouted {*}[function_round $round $setup $hold $slews]
 }
 set file [open $results/function/timing_rerouted.txt w]
 puts $file [join [lsort -unique $rerouted] \n]
