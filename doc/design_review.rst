@@ -5,7 +5,8 @@ The plan was reviewed before design work from the requirements and the plan alon
 the first fixes were in. Each row gives a failing case, its severity, the fix now in ``doc/plan.rst`` and ``doc/interface.rst``
 (or the reason for none), and the bench run or flow run that covers it. Rows 13 to 18 come from the second review, rows 19
 to 22 were found while the interface was settled, rows 23 and 24 by bench probes of the RTL, rows 27 to 30 are the
-hazards of the revision 2 change to ``WALKS_CUT``, and rows 31 to 36 those of the spare cells of release 1.2.
+hazards of the revision 2 change to ``WALKS_CUT``, rows 31 to 36 those of the spare cells of release 1.2, and rows 37 to
+39 the faults that simulation at the ports found in release 1.2 and release 1.3 mends.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +247,30 @@ hazards of the revision 2 change to ``WALKS_CUT``, and rows 31 to 36 those of th
      - The power and drop checks read the final netlists, spares included, and the SLVT check gives its share with and
        without the spares.
      - ``make check-power``, ``make check-ir`` and ``make check-slvt`` of runs release-1.2 and release-1.2-3
+   * - 37
+     - A register access meets a core reset while its acknowledge crosses to the port side. The reset clears the core
+       side's acknowledge level, but the port side's synchronizer still carries it, so ``reg_ack`` rises inside the reset
+       and the held request is never carried out after it: a write done before the reset is lost, and a read returns
+       the value from before it. The BIST hold, which resets the core side too, does the same.
+     - high
+     - The port side keeps a copy of the core side's reset, cleared at once by ``rst_n`` or by the core side's reset
+       flop and released through two ``reg_clk`` stages. While it is asserted no acknowledge is taken and ``reg_ack`` is
+       low, so the access is carried out after the reset (design plan, Register bridge).
+     - bench runs ``resets,access_resets,access_bist`` (120 accesses met by a core reset at random points, 40 met by
+       the BIST hold), with the port rules on ``reg_ack`` and ``reg_rdata``
+   * - 38
+     - A core reset during a BIST run clears the BIST select for two cycles while the request stands, so the stream
+       input, the partitions and the register bridge's core side leave reset, ``s_axis_tready`` rises and beats taken
+       then are lost.
+     - high
+     - The BIST select follows the synchronized request through a core reset; the run starts again from its first
+       element.
+     - bench run ``bist,bist_hold`` (a core reset during the hold, and a request set while ``rst_n`` is low), with the
+       port rule that ``s_axis_tready`` and ``m_match_valid`` stay low while a request holds the core
+   * - 39
+     - The walker's count of visits that do not advance ``p`` starts at 0 and is compared with 63, so a walk is ended
+       at its 64th such visit and the 63rd goes on, one more than the specification allows.
+     - medium
+     - The count numbers the visits of such a run from 1, so the compare with 63 ends the walk at its 63rd visit.
+     - bench run ``nodes,walk_visits`` (chains of 62, 63 and 64 such visits, a reporting loop, and a walk that waits
+       for the next chunk), and the walker's unit bench with ``+loops``

@@ -6,7 +6,7 @@ the end of each chunk as a 64-bit record. Tables are loaded and status is read t
 gives everything that is seen at the ports of ``pme_top`` and in its registers, and is the reference for the testbench and the
 reference model. Sizes and timing are derived in ``doc/plan.rst``.
 
-It describes revision 2 of the design (releases 1.1 and 1.2). Revision 1 (release 1.0) differs only where a paragraph says so: in
+It describes revision 2 of the design (releases 1.1 to 1.3). Revision 1 (release 1.0) differs only where a paragraph says so: in
 revision 1 ``WALKS_CUT`` ignores writes, and ``ID`` and ``IDCODE`` give version 1 (see Revisions at the end).
 
 Ports
@@ -244,7 +244,7 @@ and ``m_match_data`` stays unchanged until the transfer.
      - Byte count of the chunk
    * - 25:10
      - Rule identifier
-     - Number of match records of the chunk
+     - Number of match records of the chunk, modulo 65,536
    * - 9
      - 0
      - Cut: walks of the flow were ended by the rule below
@@ -277,8 +277,10 @@ Register port
 
 An access starts when ``reg_req`` is sampled high. The host holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until it
 samples ``reg_ack`` high, and then lowers ``reg_req`` for at least one cycle before the next access. ``reg_ack`` is high for one
-cycle. In that cycle ``reg_rdata`` holds the read data (0 after a write), and it keeps that value until the next ``reg_ack``. Addresses are 32-bit word addresses. Unused addresses
-read as 0 and ignore writes, and register bits outside the listed fields read as 0.
+cycle. In that cycle ``reg_rdata`` holds the read data (0 after a write), and it keeps that value until the next ``reg_ack``.
+A core reset, or the BIST hold, that begins within the cycle of ``reg_ack`` ends it at once. The host then does not see the
+acknowledge, ``reg_rdata`` may already hold the answer, and the access is carried out again after the reset. Addresses are
+32-bit word addresses. Unused addresses read as 0 and ignore writes, and register bits outside the listed fields read as 0.
 
 An access crosses into the core domain and back, so it takes several ``reg_clk`` cycles. Every write is idempotent and no read
 has a side effect, because an access that meets a core reset may be carried out twice (see Resets).
@@ -309,7 +311,8 @@ has a side effect, because an access that meets a core reset may be carried out 
    * - 0x440
      - ``ROOT_BASE`` [11:0], read and write
    * - 0x441
-     - ``ENGINE_STATUS`` (read only): [6:0] head state, [11:8] walks in the pool, [14:12] open chunks
+     - ``ENGINE_STATUS`` (read only): [6:0] head state after the last byte stepped, [11:8] walks in the pool (saturating
+       at 15), [14:12] open chunks
    * - 0x442
      - ``POSITION`` (read only): [15:0] next byte the head will step, [31:16] next byte to be written
    * - 0x443
@@ -434,8 +437,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary sc
 
 Setting the BIST request to 1 holds the functional core in reset, sets ``tables_invalid`` and runs March C- (up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) over all 44 macros at the core clock. Done rises when every macro has finished, and
-failed is set if any read differed. The results stay until the next run or a core reset. The core stays in reset until the request is set back
-to 0. The core is in reset within 64 core cycles of the Update-DR that sets the request. A run takes about 2,600 core cycles. Test-Logic-Reset, reached through ``trst_n`` or through ``tms``, sets the request to 0. A run whose request falls early is abandoned, and the next request starts every march from its first element. During a run the core, ``SCRATCH`` included, is in reset and register accesses wait, so the run is followed through ``MBIST_STATUS``; the results can be read in ``STATUS`` once the request is 0.
+failed is set if any read differed. The results stay until the next run or a core reset. The core stays in reset until the
+request is set back to 0. The core is in reset within 64 core cycles of the Update-DR that sets the request. A run takes about
+2,600 core cycles. Test-Logic-Reset, reached through ``trst_n`` or through ``tms``, sets the request to 0. A run whose request
+falls early, or that meets a core reset, is abandoned. The next request, or a request that is still 1 when the core reset ends,
+starts every march from its first element. During a run the core, ``SCRATCH`` included, is in reset and register accesses wait,
+so the run is followed through ``MBIST_STATUS``; the results can be read in ``STATUS`` once the request is 0.
 
 Revisions
 ---------
@@ -454,7 +461,7 @@ Revisions
      - 0x1504_D001
      - ``WALKS_CUT`` is read only: writes are acknowledged and ignored, and only a core reset clears the count.
    * - 2
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - 0x504D_4502
      - 0x2504_D001
      - A write to ``WALKS_CUT`` clears the engine's count; a broadcast write at 0x0C43 clears all 16.
@@ -462,5 +469,6 @@ Revisions
 Software tells the revisions apart by ``ID[7:0]`` on the register port, or by ``IDCODE[31:28]`` through the TAP; both read
 the revision number. Software that clears ``WALKS_CUT`` reads ``ID`` first: on revision 1 the write is accepted and has no
 effect, so the count there is cleared only by a core reset, which also ends every flow in progress. Both revisions have the
-same ports, registers, timing and views except those listed in ``doc/integration.rst``. Releases 1.1 and 1.2 are the same
-revision and behave alike; 1.2 is a new layout with spare cells, and software cannot tell it from 1.1.
+same ports, registers, timing and views except those listed in ``doc/integration.rst``. Releases 1.1, 1.2 and 1.3 are
+revision 2, and software cannot tell them apart. Release 1.2 is a new layout with spare cells. Release 1.3 is the layout of 1.2
+with three faults mended, in which 1.1 and 1.2 depart from this specification (``doc/integration.rst``, Releases).

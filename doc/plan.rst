@@ -206,8 +206,156 @@ The port side holds the access, raises a request level toward the core and waits
 level, performs the access on the ``cfg`` bus, holds the answer and raises an acknowledge level; the port side captures the
 answer (a qualified crossing, since the answer is stable while the acknowledge is high), pulses ``reg_ack`` and lowers its
 request; the core side then lowers its acknowledge. The port side starts a new access only when the synchronized acknowledge is
-low, so after a reset of either side both return to idle before the next access. A core reset during an access can make the
-core side perform it again when it leaves reset, which is harmless because writes are idempotent.
+low, so after a reset of either side both return to idle before the next access.
+
+A core reset clears the core side, and with it an acknowledge that may still be crossing to the port side. The port side
+therefore keeps its own copy of the core side's reset (``u_core_reg_reset_sync``), cleared at once by ``rst_n`` or by the core
+side's reset flop, which the BIST hold also sets, and released through two ``reg_clk`` stages. While the copy is asserted the
+port side takes no acknowledge and holds ``reg_ack`` low, so the held request is carried out again once the core side leaves
+reset. The copy is released only after both stages of the acknowledge synchronizer have sampled the cleared level. A core reset
+during an access can so make the core side perform it twice, which is harmless because writes are idempotent. The BIST select
+follows the synchronized request through a core reset, so a standing request keeps the core in reset without a break.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every port of ``pme_part`` is synchronous to ``clk``. Walker ``w`` (0 or 1) and engine ``e`` (0 to 3) of the partition take
+the bits given in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, from a flop at the top, which holds it low for at least 2 cycles outside test mode
+   * - ``in_valid``
+     - in
+     - 1
+     - A beat, for one cycle, against a beat credit
+   * - ``in_engine``
+     - in
+     - 2
+     - Engine of the beat (``tdest[1:0]``)
+   * - ``in_data``
+     - in
+     - 128
+     - Beat bytes, byte 0 in bits [7:0]
+   * - ``in_count``
+     - in
+     - 5
+     - Number of valid bytes, 1 to 16, from byte 0
+   * - ``in_first``, ``in_last``
+     - in
+     - 1, 1
+     - First and last beat of a chunk
+   * - ``in_continue``
+     - in
+     - 1
+     - Flow continues, read with ``in_last``
+   * - ``in_tag``
+     - in
+     - 16
+     - Chunk tag, read with ``in_first``
+   * - ``in_beat_credit``
+     - out
+     - 1
+     - One beat buffer freed, for one cycle
+   * - ``in_byte_credit``
+     - out
+     - 36
+     - ``[9e +: 9]``: bytes freed in engine ``e``'s ring in that cycle
+   * - ``in_chunk_credit``
+     - out
+     - 4
+     - ``[e]``: one chunk slot of engine ``e`` freed, for one cycle
+   * - ``node_req_valid``
+     - out
+     - 2
+     - ``[w]``: a node request of walker ``w``, for one cycle
+   * - ``node_req_addr``
+     - out
+     - 24
+     - ``[12w +: 12]``: node address, with ``node_req_valid[w]``
+   * - ``node_rsp_valid``
+     - in
+     - 2
+     - ``[w]``: the answer to walker ``w``, for one cycle, 2 or more cycles after its request
+   * - ``node_rsp_data``
+     - in
+     - 256
+     - ``[128w +: 128]``: the node, with ``node_rsp_valid[w]``
+   * - ``match_valid``
+     - out
+     - 1
+     - A record, for one cycle, against a credit
+   * - ``match_data``
+     - out
+     - 64
+     - Record, with bits [61:60] written as 0
+   * - ``match_credit``
+     - in
+     - 1
+     - One credit returned, for one cycle
+   * - ``cfg_req``
+     - in
+     - 1
+     - Access request, for one cycle, one access at a time
+   * - ``cfg_we``, ``cfg_bcast``
+     - in
+     - 1, 1
+     - Write, and write to all four engines, with ``cfg_req``
+   * - ``cfg_addr``
+     - in
+     - 13
+     - ``{engine, offset}``: [12:11] engine, [10:0] offset in the engine window, with ``cfg_req``
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Write data, with ``cfg_req``
+   * - ``cfg_ack``
+     - out
+     - 1
+     - Access done, for one cycle
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data, valid with ``cfg_ack`` (0 after a write)
+   * - ``bist_en``
+     - in
+     - 1
+     - BIST select, which hands each macro to its march
+   * - ``bist_start``
+     - in
+     - 1
+     - Runs March C- over the partition's macros while held high with ``bist_en``. A fall abandons the run
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1
+     - Every march finished, and a read differed. Both hold until ``bist_start`` rises again or ``rst_n`` is low
+   * - ``test_mode``
+     - in
+     - 1
+     - Scan test mode, static
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains, stitched by the flow
+
+After a core reset the dispatcher holds every credit of the partition's beat buffer, rings and chunk slots (Stream input and
+credits), and the partition holds one record credit for each entry of its buffer at the merge (Records).
 
 Clocks, resets and modes
 ------------------------
@@ -240,12 +388,15 @@ Clocks, resets and modes
      - 10 ns
      - ``trst_n``
 
-The three clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for hold. Each reset synchronizer asserts
-asynchronously and releases through two stages; in test mode it is bypassed, so scan controls the reset. Flops behind it have
-synchronous resets, because the kit's scan flops have no reset pin. Every clock gate opens while its level's reset is
-asserted, so gated flops see the reset. The TAP's flops are reset directly by ``trst_n`` and are not scanned. The top
-distributes the core reset to the partitions through a flop; a partition holds its functional logic in reset while ``rst_n`` is
-low or ``bist_en`` is high, and its BIST logic only while ``rst_n`` is low.
+The three clocks are asynchronous. Each may run at any period at or above its ``func`` figure, provided that ``clk`` stays at
+least as fast as ``reg_clk`` and ``tck``. A slower core clock can miss the low of the bridge's request level after a
+register-port reset (as short as two ``reg_clk`` cycles) or a value of the BIST request (as short as five ``tck`` cycles), and
+a poll of ``MBIST_STATUS`` just after a new request could still read the previous run's results. Uncertainty is 27 ps for setup
+and 8 ps for hold. Each reset synchronizer asserts asynchronously and releases through two stages; in test mode it is bypassed,
+so scan controls the reset. Flops behind it have synchronous resets, because the kit's scan flops have no reset pin. Every
+clock gate opens while its level's reset is asserted, so gated flops see the reset. The TAP's flops are reset directly by
+``trst_n`` and are not scanned. The top distributes the core reset to the partitions through a flop; a partition holds its
+functional logic in reset while ``rst_n`` is low or ``bist_en`` is high, and its BIST logic only while ``rst_n`` is low.
 
 The modes are ``func``, ``shift`` and ``bist``. Scan capture runs at the functional clock and is timed by ``func``. ``bist``
 holds the BIST select (``bist_en`` at each partition) at 1 by case analysis. Crossings are the register bridge's request and
@@ -393,21 +544,29 @@ them, and fill goes around them after routing. The flow inserts no decap cells. 
 simulation in sign-off run on the netlists with the spares, and every figure in the run records says whether it counts
 them.
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
+Changes on the spares
+~~~~~~~~~~~~~~~~~~~~~
 
-The change after release 1.2 uses the ECO stage of release 1.1 with ``FUNCTION_METAL_ONLY = 1`` (``make function-part``
-and ``make function-top`` on a patch in ``eco/``). The changed RTL is synthesized and its changed cones are found as for
-1.1. Each new cell of a cone then goes onto the nearest free spare of the same function (the cell name without drive and
-flavour, so ``INVx1_ASAP7_75t_L`` takes a spare ``INVx2_ASAP7_75t_R``), measured from the cells that it connects. The
-spare's pins leave their tie net and take the cell's nets, and the new cell is dropped, so no cell is added, moved or
-removed. Cells that the change leaves dead stay in place and are listed (``function/dead_kept.txt``), the fill stays, and
-no repair runs, since repair adds cells. Only the touched nets, the tie nets among them, are routed again, with every other
-wire held. Sign-off then judges the layout with ``[frozen] keep`` including ``base_layers``. The stage stops on a new cell
-whose function no free spare has. The changed RTL's synthesis is not yet held to the spare kinds, so a cone of compound
-gates (such as most of release 1.1's) must first be mapped onto them, and this stays open until the change comes. A fix
-that needs more cells of one kind than the groups nearby hold needs a larger change. ``runs/spares-1.2.rst`` records a
-trial of the stage.
+A change after release 1.2 is a functional ECO on the routed layouts (``make function-part`` and ``make function-top`` on
+the patches in ``eco/``). The changed RTL is synthesized and its changed cones are found as for 1.1. Each new cell of a cone
+then goes onto the nearest free spare of the same function (the cell name without drive and flavour, so
+``INVx1_ASAP7_75t_L`` takes a spare ``INVx2_ASAP7_75t_R``), measured from the cells that it connects, within the plan's
+reach (35 um in a partition, 45 um at the top). A spare is taken only where every register keeps a free spare of its kind
+within the reach, and each likely register within the nearer reach, so the layout stays ready for the next fix. The spare's
+pins leave their tie net and take the cell's nets, and the new cell is dropped. A cell that no spare can take is added in
+a free site, as in release 1.1, and then the fill is placed again and the repair may add buffers.
+
+With ``FUNCTION_SPARE_KINDS = 1`` a compound gate of the changed synthesis is first built of the spares' kinds from its
+read-once form (an OA222 as three OR2 under two AND2). With ``FUNCTION_METAL_ONLY = 1`` it always is, and no cell may be
+added: cells that the change leaves dead stay in place and are listed (``function/dead_kept.txt``), the fill stays, no
+repair runs, and sign-off judges the layout with ``[frozen] keep`` including ``base_layers``. In either way only the touched
+nets, the tie nets among them, are routed again, with every other wire held.
+
+Release 1.3 is such a change (run eco-1.3). In a partition, the two inverters went onto spares and the two OR3 cells were
+added. Built of spare kinds alone, the same change took four OR2 spares up to 19 um away, missed setup by 15 ps and left
+likely registers 29 um from a free OR2, so the partition adds cells. At the top, which has one spare of most kinds in each
+of its 22 groups, no spare could be taken without leaving registers beyond the reach, so its 26 cells, built of the spare
+kinds, were added.
 
 Floorplan
 ---------
