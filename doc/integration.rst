@@ -196,7 +196,8 @@ specification (Resets). Bring-up runs in this order:
    and has no value until the TAP is reset.
 2. Release the three resets in any order.
 3. Load each engine's class map, transition table and ``ROOT_BASE``, and the bank rows, through the register port. Writes to
-   the broadcast window load all 16 engines at once. ``STATUS.tables_invalid`` falls with the first table write.
+   the broadcast window load all 16 engines at once. ``STATUS.tables_invalid`` falls with the first write of a
+   transition-table row, a bank row or a class-map word.
 4. Stream chunks. Beats should be spread over the engines, because one engine scans one byte per cycle.
 
 Memory BIST runs through the TAP: load ``MBIST_CTRL`` with 1, poll ``MBIST_STATUS`` until done, then load ``MBIST_CTRL`` with 0
@@ -266,7 +267,8 @@ The longest chain holds 1,076 flops, so a full load takes 1,076 shift cycles, 10
 Views
 -----
 
-``make handoff`` builds the hand-off views of both levels of release 1.2 from a clean checkout into
+``make handoff`` builds the hand-off views of both levels of release 1.3 from a clean checkout into
+``build/eco/pme_top/handoff`` and ``build/eco/pme_part/handoff``, and ``make handoff RELEASE=1.2`` those of release 1.2 into
 ``build/pme_top/handoff`` and ``build/pme_part/handoff``. The partition's folder holds the same eleven files, named
 ``pme_part*``. Its stream is already placed four times inside ``pme_top.gds``, and its other views serve timing and
 extraction through the hierarchy. The views of releases 1.0 and 1.1 are built from their own commits (README).
@@ -294,10 +296,12 @@ extraction through the hierarchy. The views of releases 1.0 and 1.1 are built fr
        the timing models and the own checks read the same file.
    * - ``pme_top_func.sdc``, ``pme_top_shift.sdc``, ``pme_top_bist.sdc``
      - Constraints of each mode as written from the final layout with the propagated tree, in ps. The source is
-       ``constraints/pme_top.sdc`` with ``SIGNOFF_MODE`` set to the mode.
+       ``constraints/pme_top_eco.sdc`` in release 1.3 (``constraints/pme_top.sdc`` with the bounds of the register port's
+       copy of the core reset) and ``constraints/pme_top.sdc`` in release 1.2, with ``SIGNOFF_MODE`` set to the mode.
    * - ``pme_top_spares.tsv``
-     - The top's spare cells, one row each: instance, master, group, kind, x and y of the cell's origin in um and
-       orientation, as placed in ``pme_top.gds`` (``make check-spares`` writes it once the spares pass). The partition's
+     - The top's spare cells, one row each: instance, master, group, kind, x and y of the cell's origin in um,
+       orientation, and whether a fix has used it, as placed in ``pme_top.gds`` (``make check-spares`` writes it once the
+       spares pass). The partition's
        list (``pme_part_spares.tsv``) is in the partition's coordinates, so each of the four partitions holds every row of
        it at the place that the partition's own placement (R0, MX, MY, R180) gives.
 
@@ -340,6 +344,48 @@ inputs change sooner after the partition's clock edge. Flat timing checks these 
 
 Releases
 --------
+
+Release 1.3 mends three faults in which releases 1.1 and 1.2 depart from revision 2 of the interface specification. A
+register access that met a core reset or the BIST hold could be acknowledged from before it, so a write could be lost and a
+read return the value from before the reset. A core reset during a BIST run let the core out of reset for two cycles while
+the request stood, so beats offered then were lost. A walk was ended at its 64th visit in a row that did not advance ``p``,
+not at its 63rd. Software sees the same revision (interface specification, Revisions).
+
+The mends reached the routed layouts of release 1.2 as a functional ECO, with the RTL change kept as ``eco/rtl.patch``.
+In each partition the change is two gates a walker: two spare inverters took the inverters, and two OR3 cells, a kind that
+no spare has, were added, while two released gates went. At the top it is 26 cells of the spare kinds, among them the two
+stages of the register port's copy of the core reset, with six repair buffers, and eight released gates went. The top has
+one spare of most kinds in each of its 22 groups, and taking any of them would have left some register beyond the plan's
+reach of a free spare of that kind, so the top's cells were added in free sites. Only the nets that the ECO touched were
+routed again, with every other wire held (run eco-1.3).
+
+.. list-table:: Views of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - View
+     - Partition
+     - Top
+   * - LEF
+     - unchanged, byte for byte
+     - unchanged, byte for byte
+   * - SDC of each mode
+     - unchanged, byte for byte
+     - two bounds added: ``rst_n`` to ``reg_clk`` and the core clock to ``reg_ack``, each one register-clock period
+   * - GDS, netlist, SPEF
+     - changed by the ECO's cells and the nets routed again
+     - changed by the ECO's cells and routes, and by the partition's 1.3 stream in each of its four places
+   * - Timing models (SS, TT, FF)
+     - changed where the new parasitics move a value
+     - changed: the top's own paths, ``reg_ack`` from the resets, and the partitions' 1.3 models inside
+   * - Spare list (``*_spares.tsv``)
+     - two inverters marked used in each partition
+     - none used
+   * - Pins, pin order, outline, bumps, power straps
+     - unchanged
+     - unchanged
+
+A chip that integrated release 1.2 takes the 1.3 GDS, netlists, SPEF, timing models and the top's SDC files; its floorplan
+and pin assignment stay.
 
 Release 1.2 is revision 2 in new base layers: the RTL of release 1.0 with the 1.1 change folded in, synthesized and laid out
 again at both levels with spare cells, so that a later fix can be made in the metal layers alone. Software sees the same
@@ -420,9 +466,9 @@ register bits 29 and 28 (``IDCODE``) took new gates of their own; the rest of th
 Estimates and open items
 ------------------------
 
-Nothing is pending in sign-off (``signoff/pending`` is empty), and every target of the plan is met on release 1.2: a
-partition's mean clock arrival is 245.6 ps at SS against its share of 260 ps (signoff-part-1.2-tree; it was 269.1 ps on
-the first 1.2 base, ``runs/clock-1.2.rst``), and the flat insertion 503.1 ps against 560 ps with 76.7 ps of skew. The
+Nothing is pending in sign-off (``signoff/pending`` is empty), and every target of the plan is met on release 1.3: a
+partition's mean clock arrival is 245.6 ps at SS against its share of 260 ps (signoff-part-1.3), and the flat insertion
+503.1 ps against 560 ps with 76.7 ps of skew, as in release 1.2, since the ECO adds no sink to the core clock's tree. The
 channels (11.976 um against 12 um) are met with little room. These weaknesses stay listed.
 
 .. list-table::
@@ -439,8 +485,8 @@ channels (11.976 um against 12 um) are met with little room. These weaknesses st
      - They are the router's cures against crosstalk. Sign-off does not analyse noise, and the asynchronous resets run
        across the whole die, so they are kept.
    * - Cells against the specification's estimate
-     - 37,361 a partition and 23,212 at the top after synthesis, against about 24,000 and 17,000
-     - signoff-part-1.2-tree, signoff-top-1.2-tree
+     - 37,381 a partition and 23,266 at the top after synthesis of the 1.3 RTL, against about 24,000 and 17,000
+     - signoff-part-1.3, signoff-top-1.3
      - The hit pool depth is already 4, the lowest accepted value (design plan, Sizes).
    * - Typical-only SRAM views
      - every timing and power figure in these notes, and the static drop that rests on the power, with a 10% derate on
@@ -448,14 +494,39 @@ channels (11.976 um against 12 um) are met with little room. These weaknesses st
      - every run
      - The kit gives its SRAMs a typical view only, so these figures are estimates.
    * - Spare output pins
-     - no spare output has been routed, except the three of the metal-only trial
-     - spares-1.2
-     - A fix routes them when it uses them; their access is not tested before.
-   * - Metal-only change of compound gates
-     - the ECO stage maps a changed cone onto spares of the same function only, and the changed RTL's synthesis is not
-       yet held to the spare kinds
-     - spares-1.2
-     - It is needed only once a change comes; the stage stops on a cell that no spare can take.
+     - routed only where a fix used them: two inverters in each partition in release 1.3, and three in the trial of
+       spares-1.2
+     - spares-1.2, eco-1.3
+     - A fix routes them when it uses them; the others' access is not tested before.
+   * - Spares at the top
+     - one spare of most kinds in each of the 22 groups; taking any would leave registers beyond the plan's reach of a
+       free spare of that kind, so release 1.3 added its 26 top cells in free sites
+     - eco-1.3
+     - The groups are as many as the top's reach needs. A top fix adds cells, with its nets routed around the held wires.
+   * - Metal-only change in a partition
+     - built of spare kinds alone, release 1.3's partition change missed setup by 14.7 ps and left likely registers 28.6
+       um from a free OR2 (limit 25 um), so it added two OR3 cells
+     - eco-1.3
+     - A compound gate built of two-input spares is slower and takes more spares than a cell of its own.
+   * - The top's hold at FF
+     - +9.0 ps in the flat check, above the 5 ps that the repair keeps, with little room
+     - eco-1.3
+     - It is the release 1.2 figure; the ECO changed no path near it.
+   * - BIST results at a run's start
+     - done and failed are cleared in the same core cycle when a run starts and cross into ``tck`` on separate
+       synchronizers, so a capture of ``MBIST_STATUS`` in that cycle could read done with failed cleared, the previous
+       run's done without its failure
+     - found by reading the RTL
+     - No test covers it. A host that polls ``MBIST_STATUS`` only after the time a run takes is not affected.
+   * - Reference model at the end of a chunk
+     - the model follows links that do not depend on the byte at ``p`` even where that byte has not arrived, while the
+       RTL waits for it; a walk that ends a chunk at such a link then differs
+     - found by a bench probe
+     - The specification reads the byte at ``p`` for every step, as the RTL does; no bench test reaches the case.
+
+Release 1.3's figures come from the working build of commit bb0802e, whose whole runs signoff-part-1.3 and
+signoff-top-1.3 passed and recorded them in ``runs/signoff.csv`` (``runs/eco-1.3.rst``); a clean release run of 1.3 on an
+empty build has not run yet.
 
 Release 1.2 is commit afee17c, signed off by run release-1.2-3: a clean clone built and judged by ``make signoff
 SIGNOFF_FLAGS="--release -j 14"``, with SIGNOFF PASS at both levels and every own check passing, and the same GDS, DEF and

@@ -498,6 +498,43 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 45,611 / 39,721 placed with spares
      - GDS, DEF and views equal the working build's (clock-1.2); partition clock latency 245.6 ps
      - ``release-1.2-3.rst``
+   * - eco-1.3
+     - bb0802e
+     - both, 1.3
+     - functional ECO of ``eco/rtl.patch`` on the 1.2 layouts (partition 2 cells on spares and 2 added, 2 removed; top
+       26 added with 6 repair buffers, 8 removed), both proved equal to the changed RTL's synthesis; every own check passed
+     - +35.0 / +37.7
+     - 0
+     - +12.3 / +9.0
+     - 0
+     - 0
+     - 45,611 / 39,745 placed with spares
+     - 7,026 / 4,773
+     - ``eco-1.3.rst``
+   * - signoff-part-1.3
+     - ce2a7cc
+     - ``pme_part`` 1.3
+     - whole sign-off run of ``pme_part_eco`` with ``--record``, passed (29 checks)
+     - +35.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 37,381 after synthesis
+     - drop 0.19%, clock latency 245.6 ps
+     - ``eco-1.3.rst``
+   * - signoff-top-1.3
+     - bb0802e
+     - ``pme_top`` 1.3
+     - whole sign-off run of ``pme_top_eco`` with ``--record``, passed (30 checks)
+     - +38.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 23,266 after synthesis
+     - drop 1.08%, power 209.2 mW
+     - ``eco-1.3.rst``
 
 RTL freeze
 ----------
@@ -516,3 +553,7 @@ ECO of run eco-1.1.
 From release 1.2 the RTL is frozen at commit 70853c9, which holds revision 2: the RTL of commit 477cbca with the 1.1 patch
 applied, byte for byte, and the bench and model with the 1.1 bench patch. No other RTL change went in. The patches
 themselves stay in commit 7f9e7f7, with release 1.1.
+
+Release 1.3 leaves ``rtl/`` as frozen at commit 70853c9. Its three mends (a register access that meets a core reset or
+the BIST hold, a core reset during a BIST run, and the walker's 63-visit limit) are ``eco/rtl.patch`` on a copy, for
+failing tests of the bench (design review rows 37 to 39), and reach the layouts as the functional ECO of run eco-1.3.

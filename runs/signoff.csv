@@ -27,18 +27,18 @@ pme_part_eco,bench_idle_start_ns,15343.5
 pme_part_eco,bench_quarter_end_ns,20913.8
 pme_part_eco,bench_quarter_start_ns,17161.5
 pme_part_eco,bench_stream_bytes_per_cycle,16
-pme_part_eco,cell_area_um2,6905.66
+pme_part_eco,cell_area_um2,7025.5
 pme_part_eco,core_area_um2,23828.2
 pme_part_eco,die_area_um2,24503.7
 pme_part_eco,excepted_endpoints,0
 pme_part_eco,exceptions,3
-pme_part_eco,hold_slack_ns,0.007949
+pme_part_eco,hold_slack_ns,0.012292
 pme_part_eco,period_ns,0.909
-pme_part_eco,power_mw,36.7939
-pme_part_eco,setup_slack_ns,0.009104
-pme_part_eco,synth_cells,37361
-pme_part_eco,timed_endpoints,56360
-pme_part_eco,wire_length_um,388659
+pme_part_eco,power_mw,36.8362
+pme_part_eco,setup_slack_ns,0.035532
+pme_part_eco,synth_cells,37381
+pme_part_eco,timed_endpoints,56351
+pme_part_eco,wire_length_um,377303
 pme_top,bench_cycles,25252
 pme_top,bench_full_end_ns,15343.5
 pme_top,bench_full_start_ns,9363.8
@@ -68,16 +68,16 @@ pme_top_eco,bench_idle_start_ns,15343.5
 pme_top_eco,bench_quarter_end_ns,20913.8
 pme_top_eco,bench_quarter_start_ns,17161.5
 pme_top_eco,bench_stream_bytes_per_cycle,16
-pme_top_eco,cell_area_um2,4761.67
+pme_top_eco,cell_area_um2,4773.23
 pme_top_eco,core_area_um2,169557
 pme_top_eco,die_area_um2,171506
-pme_top_eco,excepted_endpoints,884
-pme_top_eco,exceptions,11
-pme_top_eco,hold_slack_ns,0.007168
+pme_top_eco,excepted_endpoints,1062
+pme_top_eco,exceptions,13
+pme_top_eco,hold_slack_ns,0.009055
 pme_top_eco,max_delays_ns,15.909
 pme_top_eco,period_ns,0.909
-pme_top_eco,power_mw,209.309
-pme_top_eco,setup_slack_ns,0.031278
-pme_top_eco,synth_cells,23262
-pme_top_eco,timed_endpoints,33553
-pme_top_eco,wire_length_um,1.08359e+06
+pme_top_eco,power_mw,209.153
+pme_top_eco,setup_slack_ns,0.038231
+pme_top_eco,synth_cells,23266
+pme_top_eco,timed_endpoints,33567
+pme_top_eco,wire_length_um,1.07825e+06
