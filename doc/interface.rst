@@ -279,7 +279,7 @@ An access starts when ``reg_req`` is sampled high. The host holds ``reg_req``, `
 samples ``reg_ack`` high, and then lowers ``reg_req`` for at least one cycle before the next access. ``reg_ack`` is high for one
 cycle. In that cycle ``reg_rdata`` holds the read data (0 after a write), and it keeps that value until the next ``reg_ack``.
 A core reset, or the BIST hold, that begins within the cycle of ``reg_ack`` ends it at once. The host then does not see the
-acknowledge, ``reg_rdata`` may already hold the answer, and the access is carried out again after the reset. Addresses are
+acknowledge, ``reg_rdata`` keeps its value, and the access is carried out again after the reset. Addresses are
 32-bit word addresses. Unused addresses read as 0 and ignore writes, and register bits outside the listed fields read as 0.
 
 An access crosses into the core domain and back, so it takes several ``reg_clk`` cycles. Every write is idempotent and no read

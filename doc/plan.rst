@@ -203,16 +203,18 @@ Register bridge
 ~~~~~~~~~~~~~~~
 
 The port side holds the access, raises a request level toward the core and waits; the core side, seeing the synchronized
-level, performs the access on the ``cfg`` bus, holds the answer and raises an acknowledge level; the port side captures the
-answer (a qualified crossing, since the answer is stable while the acknowledge is high), pulses ``reg_ack`` and lowers its
-request; the core side then lowers its acknowledge. The port side starts a new access only when the synchronized acknowledge is
+level, performs the access on the ``cfg`` bus, holds the answer and raises an acknowledge level; the port side pulses
+``reg_ack`` and lowers its request; the core side then lowers its acknowledge. While ``reg_ack`` is high, ``reg_rdata`` is
+read from the core side's answer register, and the port side's read data register takes the answer at the end of that
+cycle (a qualified crossing, since the answer is stable from the acknowledge level's rise until the next request). The port side starts a new access only when the synchronized acknowledge is
 low, so after a reset of either side both return to idle before the next access.
 
 A core reset clears the core side, and with it an acknowledge that may still be crossing to the port side. The port side
 therefore keeps its own copy of the core side's reset (``u_core_reg_reset_sync``), cleared at once by ``rst_n`` or by the core
 side's reset flop, which the BIST hold also sets, and released through two ``reg_clk`` stages. While the copy is asserted the
 port side takes no acknowledge and holds ``reg_ack`` low, so the held request is carried out again once the core side leaves
-reset. The copy is released only after both stages of the acknowledge synchronizer have sampled the cleared level. A core reset
+reset. An acknowledge that the copy ends within its cycle leaves the read data register as it was, so ``reg_rdata`` returns
+to the value that the host last saw with ``reg_ack``. The copy is released only after both stages of the acknowledge synchronizer have sampled the cleared level. A core reset
 during an access can so make the core side perform it twice, which is harmless because writes are idempotent. The BIST select
 follows the synchronized request through a core reset, so a standing request keeps the core in reset without a break.
 
