@@ -11,6 +11,7 @@ export THREADS
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
 FUNCTION_BUILD := $(BUILD)/eco
+FUNCTION_14_BUILD := $(BUILD)/eco-1.4
 
 LEVEL_STAGES := synth floorplan scan global-place spares stitch place cts global-route route eco final gds abstract handoff ci-check \
                 netlist-check picture spare-picture spare-check clock-arrivals
@@ -18,7 +19,8 @@ PART_TARGETS := $(addsuffix -part,$(LEVEL_STAGES))
 TOP_TARGETS := $(addsuffix -top,$(LEVEL_STAGES))
 
 ifndef LEVEL
-.PHONY: all ci signoff own-checks handoff power-sources eco-sources function-part function-top frozen-except $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
+.PHONY: all ci signoff own-checks handoff power-sources eco-sources eco-sources-1.4 function-part function-top function-top-1.4 \
+        frozen-except $(PART_TARGETS) $(TOP_TARGETS) check-floorplan check-floorplan-part check-floorplan-top equiv-part \
         early-part early-top clean-part clean-top FORCE
 
 all: place-part place-top
@@ -34,10 +36,10 @@ power-sources: floorplan-top
 
 # both levels to GDS with their spare cells and hand-off views, each level's whole sign-off run, then the project's own
 # target checks on the final netlists and layouts. every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--release applies the release bars. release 1.3 (the default) builds the 1.2 layouts, applies both
-# functional ECOs and signs off the 1.3 layouts; RELEASE=1.2 builds and signs off the 1.2 layouts alone. releases 1.0
-# and 1.1 are built from their own commits
-RELEASE ?= 1.3
+# SIGNOFF_FLAGS=--release applies the release bars. release 1.4 (the default) builds the 1.2 layouts, the 1.3 layouts
+# of both levels on them and the 1.4 top on that, and signs off the 1.3 partition and the 1.4 top with the release 1.4
+# sources; RELEASE=1.3 and RELEASE=1.2 stop at their own layouts. releases 1.0 and 1.1 are built from their own commits
+RELEASE ?= 1.4
 ifeq ($(RELEASE),1.2)
 RELEASE_BUILD := $(BUILD)
 RELEASE_CONFIGS := signoff/pme_part.toml signoff/pme_top.toml
@@ -50,9 +52,16 @@ RELEASE_CONFIGS := signoff/pme_part_eco.toml signoff/pme_top_eco.toml
 RELEASE_HANDOFF := function-top
 RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_BUILD)/src/rtl CHECK_DESIGN=designs/pme_top_eco.json CHECK_BENCH=$(FUNCTION_BUILD)/src \
 	CHECK_TOP_SDC=constraints/pme_top_eco.sdc
-RELEASE_FROZEN := pme_part pme_top
+RELEASE_FROZEN := pme_part:$(FUNCTION_BUILD):pme_part_eco pme_top:$(FUNCTION_BUILD):pme_top_eco
+else ifeq ($(RELEASE),1.4)
+RELEASE_BUILD := $(FUNCTION_14_BUILD)
+RELEASE_CONFIGS := signoff/pme_part_1.4.toml signoff/pme_top_1.4.toml
+RELEASE_HANDOFF := function-top-1.4
+RELEASE_CHECKS := CHECK_RTL=$(FUNCTION_14_BUILD)/src/rtl CHECK_DESIGN=designs/pme_top_1.4.json CHECK_BENCH=$(FUNCTION_14_BUILD)/src \
+	CHECK_TOP_SDC=constraints/pme_top_1.4.sdc
+RELEASE_FROZEN := pme_part:$(FUNCTION_BUILD):pme_part_1.4 pme_top:$(FUNCTION_14_BUILD):pme_top_1.4
 else
-$(error RELEASE is 1.2 or 1.3)
+$(error RELEASE is 1.2, 1.3 or 1.4)
 endif
 FINAL_CHECKS = $(foreach level,PART TOP,CHECK_SLVT_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.def \
 	CHECK_GATING_$(level)=$(RELEASE_BUILD)/pme_$(call lower,$(level))/final.v \
@@ -65,11 +74,11 @@ SIGNOFF_FLAGS ?=
 signoff: $(RELEASE_HANDOFF)
 	@status=0; \
 	scripts/power_sources.py --check || status=1; \
-	$(if $(RELEASE_FROZEN),scripts/power_sources.py --check --config signoff/pme_top_eco.toml || status=1;) \
-	for level in $(RELEASE_FROZEN); do \
-		scripts/frozen_except.py --check --removed $(FUNCTION_BUILD)/$$level/function/removed.txt \
-			--cones $(FUNCTION_BUILD)/$$level/function/cones.txt \
-			--config signoff/$${level}_eco.toml || status=1; \
+	for frozen in $(RELEASE_FROZEN); do \
+		IFS=: read -r level build config <<< "$$frozen"; \
+		if [ $$level = pme_top ]; then scripts/power_sources.py --check --config signoff/$$config.toml || status=1; fi; \
+		scripts/frozen_except.py --check --removed $$build/$$level/function/removed.txt \
+			--cones $$build/$$level/function/cones.txt --config signoff/$$config.toml || status=1; \
 	done; \
 	for config in $(RELEASE_CONFIGS); do \
 		signoff run $$config $(SIGNOFF_FLAGS) || status=1; \
@@ -112,6 +121,29 @@ function-top: function-part final-top
 	@$(call eco_level,pme_top) handoff
 	@$(call eco_level,pme_top) function-proof
 
+# release 1.4 is a functional ECO of the 1.3 top alone: the patches of eco/1.4/ go onto a copy of the 1.3 sources, and
+# its build takes the 1.3 partition as it stands
+FUNCTION_14_PATCHES := $(wildcard eco/1.4/*.patch)
+FUNCTION_14_RTL = $(addprefix $(FUNCTION_14_BUILD)/src/,$(RTL_FILES))
+eco-sources-1.4: $(FUNCTION_14_BUILD)/src/patched
+$(FUNCTION_14_BUILD)/src/patched: $(FUNCTION_BUILD)/src/patched $(FUNCTION_14_PATCHES)
+	@test -n "$(FUNCTION_14_PATCHES)" || { echo "eco-sources-1.4: eco/1.4/ holds no patch"; exit 1; }
+	@rm -rf $(FUNCTION_14_BUILD)/src && mkdir -p $(FUNCTION_14_BUILD)/src
+	@cp -r $(addprefix $(FUNCTION_BUILD)/src/,rtl tb model tests) $(FUNCTION_14_BUILD)/src/
+	@cd $(FUNCTION_14_BUILD)/src && for patch in $(abspath $(FUNCTION_14_PATCHES)); do \
+		patch -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+# its spares are judged against the 1.2 spare stage, less those that either ECO took
+eco_top_14 = $(MAKE) --no-print-directory LEVEL=pme_top BUILD=$(FUNCTION_14_BUILD) FUNCTION_START=$(FUNCTION_BUILD)/pme_top \
+	FUNCTION_RELEASE=1.4 RTL_FILES="$(FUNCTION_14_RTL)" CHECK_SPARES_STAGE=$(BUILD)/pme_top \
+	TAKEN_SPARES="$(FUNCTION_BUILD)/pme_top/function/spares_used.txt $(FUNCTION_14_BUILD)/pme_top/function/spares_used.txt"
+function-top-1.4: eco-sources-1.4 function-top
+	@mkdir -p $(FUNCTION_14_BUILD) && ln -sfn $(abspath $(FUNCTION_BUILD)/pme_part) $(FUNCTION_14_BUILD)/pme_part
+	@$(eco_top_14) handoff
+	@$(eco_top_14) function-proof
+
 $(PART_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=pme_part $(@:-part=)
 
@@ -120,12 +152,13 @@ $(TOP_TARGETS): abstract-part gds-part
 
 check-floorplan: check-floorplan-part check-floorplan-top
 
-# the cells that each functional ECO removed, into the except list of its sign-off configuration
-# (signoff/LEVEL_eco.toml, written with the change)
-frozen-except: function-top
-	@for level in pme_part pme_top; do \
-		scripts/frozen_except.py --removed $(FUNCTION_BUILD)/$$level/function/removed.txt \
-			--cones $(FUNCTION_BUILD)/$$level/function/cones.txt --config signoff/$${level}_eco.toml; \
+# the cells that each functional ECO of the release removed or added as registers, into the except list of its sign-off
+# configuration, with the bounds of the frozen figures
+frozen-except: $(RELEASE_HANDOFF)
+	@for frozen in $(RELEASE_FROZEN); do \
+		IFS=: read -r level build config <<< "$$frozen"; \
+		scripts/frozen_except.py --removed $$build/$$level/function/removed.txt \
+			--cones $$build/$$level/function/cones.txt --config signoff/$$config.toml || exit 1; \
 	done
 
 # the views handed to chip integration, for the top and for the partition inside it, of the release that RELEASE names
@@ -279,11 +312,13 @@ $(B)/function/patch.tcl: $(B)/sums/function_cones
 		--released $(FUNCTION_START)/synth/synth.v --released-registers $(FUNCTION_START)/synth/registers.tsv \
 		--changed $(B)/synth/synth.v --changed-registers $(B)/synth/registers.tsv --layout $(FUNCTION_START)/final.v \
 		--inserted '$(SCAN_OUT_PORT)*' --prefix $(FUNCTION_PREFIX) --solver "$(SAT)" \
-		$(if $(filter 1,$(FUNCTION_METAL_ONLY) $(FUNCTION_SPARE_KINDS)),--spare-cells "$(SPARE_CELLS)") --out $(B)/function)
+		$(if $(filter 1,$(FUNCTION_METAL_ONLY) $(FUNCTION_SPARE_KINDS)),--spare-cells "$(SPARE_CELLS)") \
+		$(if $(FUNCTION_REMAP_CELLS),--remap-cells "$(FUNCTION_REMAP_CELLS)") $(if $(filter 1,$(FUNCTION_PORT_CHAINS)),--port-chains) \
+		--out $(B)/function)
 # a new cell whose pin the held wires shut in is moved at most this many times, each time off a blockage this many
 # microns wider than the cell on either side (flow/function_eco.tcl)
-export PIN_REACH_TRIES := 8
-export PIN_REACH_MOVE := 2
+export PIN_REACH_TRIES ?= 8
+export PIN_REACH_MOVE ?= 2
 $(B)/sums/function_patch: $(B)/function/patch.tcl FORCE
 	$(call checksum,$^ $(FUNCTION_START)/final.odb $(STAGE_SCRIPTS) flow/function_eco.tcl flow/route_held.tcl,ROUTE_CLOCK_LAYERS \
 		%_ROUTING_LAYER PIN_REACH_% FUNCTION_METAL_ONLY FUNCTION_SPARE% SPARE_PREFIX SPARE_HOT \
@@ -329,12 +364,13 @@ $(B)/handoff/$(DESIGN).gds: $(addprefix $(B)/handoff/$(DESIGN)_,func.sdc shift.s
 # after a functional change the spares are those of the released layout's spare stage, less the ones the change took
 CHECK_SPARES_DEF ?= $(B)/final.def
 CHECK_SPARES_LIST ?=
-CHECK_SPARES_STAGE := $(if $(FUNCTION_START),$(FUNCTION_START),$(B))
+CHECK_SPARES_STAGE ?= $(if $(FUNCTION_START),$(FUNCTION_START),$(B))
+TAKEN_SPARES ?= $(if $(FUNCTION_START),$(B)/function/spares_used.txt)
 spare-check: $(CHECK_SPARES_DEF)
 	@scripts/check_spares.py --level $(LEVEL) --def $(CHECK_SPARES_DEF) --lef $(CELL_LEFS) --prefix $(SPARE_PREFIX) \
 		--cells "$(SPARE_CELLS)" --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) --tie-fanout $(SPARE_TIE_FANOUT) \
 		--groups-report $(CHECK_SPARES_STAGE)/reports/spare_groups.rpt --stage-def $(CHECK_SPARES_STAGE)/spares.def \
-		$(if $(FUNCTION_START),--used $(B)/function/spares_used.txt) --macro-lef $(MACRO_LEFS) \
+		$(if $(TAKEN_SPARES),--used $(TAKEN_SPARES)) --macro-lef $(MACRO_LEFS) \
 		--halo $(FP_MACRO_HALO) --reach $(CHECK_SPARE_REACH) \
 		--hot-reach $(CHECK_SPARE_HOT_REACH) --hot $(foreach pattern,$(SPARE_HOT),'$(pattern)') $(if $(CHECK_SPARES_LIST),--list $(CHECK_SPARES_LIST))
 
@@ -457,10 +493,9 @@ check-idle-enables:
 .PHONY: check-spares
 check-spares:
 	@status=0; \
-	for level in pme_part pme_top; do \
-		$(if $(filter 1.3,$(RELEASE)),$(call eco_level,$$level),$(MAKE) --no-print-directory LEVEL=$$level) spare-check \
-			|| status=1; \
-	done; \
+	$(if $(filter 1.2,$(RELEASE)),$(MAKE) --no-print-directory LEVEL=pme_part,$(call eco_level,pme_part)) spare-check || status=1; \
+	$(if $(filter 1.2,$(RELEASE)),$(MAKE) --no-print-directory LEVEL=pme_top,$(if $(filter 1.3,$(RELEASE)),$(call eco_level,pme_top),$(eco_top_14))) \
+		spare-check || status=1; \
 	exit $$status
 
 # the test access port and the memory BIST through the final netlists, the partition's in each of its instances

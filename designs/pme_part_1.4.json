@@ -55,8 +55,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=resets,access_resets,access_bist",
-      "+test=ack_cut",
+      "+test=resets,access_resets,access_bist,ack_cut",
       "+test=tables,revision",
       "+test=backpressure",
       "+test=flows",

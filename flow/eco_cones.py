@@ -809,6 +809,10 @@ def main():
     parser.add_argument("--timeout", type=float, default=60, help="seconds for one call of the solver")
     parser.add_argument("--spare-cells", default="",
                         help="SPARE_CELLS (kind, master, count): a gate of another kind is built from these kinds")
+    parser.add_argument("--remap-cells", default="",
+                        help="masters that may take a changed cone of up to four leaves in one cell")
+    parser.add_argument("--port-chains", action="store_true",
+                        help="a changed output port keeps the chain of buffers that drives it, not its last buffer alone")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = pathlib.Path(args.out)
@@ -973,6 +977,11 @@ def main():
         shut = formula.gate("and", [-formula.gate("and", loads), formula.gate("xor", [new, stored])])
         if formula.solve([[shut]], timeout=args.timeout) is None:
             behind_kept_gate.add(name)
+    # a register whose gate an earlier functional ECO kept, where the released synthesis loads it through its data
+    # pin, has the layout's gate, and a change of its next state is sought as that gate with another enable
+    layout_kept = {name for name in compared if name[0] == "register" and name in placed and not changed.chains[name[1]]
+                   and layout.chains.get(name[1]) and layout.chains[name[1]] != released.chains.get(name[1])}
+    behind_kept_gate.update(name for name in layout_kept if name in differing)
     changed_regrouped = [describe(name) for name in regrouped if name in differing and name not in behind_kept_gate]
     if changed_regrouped:
         fail("registers with other clock gates and another next state: " + ", ".join(changed_regrouped[:20]))
@@ -982,9 +991,16 @@ def main():
         fail("changed endpoints that the layout lacks: " + ", ".join(absent[:20]))
 
     # released endpoints that the layout computes otherwise: none is expected, since repair keeps the function
+    def next_state(netlist, value, name, net):
+        load = enable(netlist, value, netlist.chains.get(name[1], ()), mask)
+        return (load & value(net)) | ((mask ^ load) & simulation.leaf(("register", name[1])))
+
     unlike = [describe(name) for name, (_, _, net) in before.items()
-              if name in placed and name not in regrouped and name[0] != "gate"
+              if name in placed and name not in regrouped and name[0] != "gate" and name not in layout_kept
               and released_value(net) != layout_value(placed[name][2])]
+    unlike += [describe(name) for name in sorted(layout_kept, key=describe) if name in before
+               and next_state(released, released_value, name, before[name][2])
+               != next_state(layout, layout_value, name, placed[name][2])]
     if unlike:
         fail("the layout computes these released endpoints otherwise: " + ", ".join(unlike[:20]))
 
@@ -1015,6 +1031,115 @@ def main():
     reuse_formula = Formula(args.solver, out)
     proved = {}
 
+    # a changed cone whose leaves are at most four nets that the layout has, or registers and ports, can be taken by
+    # one cell of --remap-cells over those leaves, either way round, where synthesis drew it as several or as a cell
+    # with more pins. the cell with the fewest new inverters, then the fewest inputs, is proved by the solver first
+    remap_masters = []
+    for master in args.remap_cells.split():
+        if len(library.outputs(master)) != 1 or not 1 <= len(library.inputs(master)) <= 4:
+            fail(f"--remap-cells: {master} is not a cell of one output and up to four inputs")
+        output_pin = library.outputs(master)[0]
+        remap_masters.append((master, library.inputs(master),
+                              parse_function(library.cell(master)["pins"][output_pin][1])))
+    remap_tables = {}
+    inverted_nets = {}
+
+    def is_leaf(net):
+        instance, _ = changed.driver.get(net, (None, None))
+        return instance is None or instance == "port" or instance in changed.register_of \
+            or library.cell(changed.masters[instance])["sequential"] or changed_value(net) in by_value
+
+    def remap(net):
+        instance, pin = changed.driver.get(net, (None, None))
+        if instance is None or is_leaf(net):
+            return None
+        leaves = []
+        inner = []
+
+        def expand(item, depth):
+            if is_leaf(item):
+                if item not in leaves:
+                    leaves.append(item)
+                return len(leaves) <= 4
+            if depth == 0:
+                return False
+            driver, _ = changed.driver[item]
+            if driver not in inner:
+                inner.append(driver)
+            return all(expand(changed.pins[driver][input_pin], depth - 1)
+                       for input_pin in library.inputs(changed.masters[driver]))
+
+        if not expand(net, 4) or len(leaves) > 4:
+            return None
+
+        def cone_value(item, values):
+            if item in leaves:
+                return values[leaves.index(item)]
+            driver, output_pin = changed.driver[item]
+            master = changed.masters[driver]
+            tree = parse_function(library.cell(master)["pins"][output_pin][1])
+            return evaluate(tree, {input_pin: cone_value(changed.pins[driver][input_pin], values)
+                                   for input_pin in library.inputs(master)})
+
+        rows = list(itertools.product((0, 1), repeat=len(leaves)))
+        table = tuple(cone_value(net, row) for row in rows)
+        key = (len(leaves), table)
+        if key not in remap_tables:
+            options = []
+            literals = [(index, polarity) for index in range(len(leaves)) for polarity in (0, 1)]
+            for order, (master, pins, tree) in enumerate(remap_masters):
+                for choice in itertools.product(literals, repeat=len(pins)):
+                    if all(tuple(evaluate(tree, {input_pin: row[index] ^ polarity
+                                                 for input_pin, (index, polarity) in zip(pins, choice)})
+                                 for row in rows)[position] == table[position] for position in range(len(rows))):
+                        options.append((len({item for item in choice if item[1]}), len(pins), order, master,
+                                        choice))
+            remap_tables[key] = sorted(options)
+        # no gain where the synthesized cone is already one cell of as few inputs
+        if len(inner) == 1 and remap_tables[key] and \
+                len(library.inputs(changed.masters[inner[0]])) <= remap_tables[key][0][1]:
+            return None
+        for inverters, _, _, master, choice in remap_tables[key][:8]:
+            pins, tree = next(item[1:] for item in remap_masters if item[0] == master)
+
+            def encode(node, assignment):
+                kind = node[0]
+                if kind == "var":
+                    index, polarity = assignment[node[1]]
+                    literal = reuse_formula.literal("changed", changed, leaves[index])
+                    return -literal if polarity else literal
+                if kind == "const":
+                    return reuse_formula.constant(node[1])
+                if kind == "not":
+                    return -encode(node[1], assignment)
+                return reuse_formula.gate(kind, [encode(node[1], assignment), encode(node[2], assignment)])
+
+            assignment = dict(zip(pins, choice))
+            if reuse_formula.solve([[reuse_formula.gate("xor", [reuse_formula.literal("changed", changed, net),
+                                                                encode(tree, assignment)])]]) is not None:
+                continue
+            sources = {}
+            for input_pin, (index, polarity) in assignment.items():
+                source = realize(leaves[index])
+                if polarity:
+                    if source not in inverted_nets:
+                        inverted_nets[source] = invert(source)
+                    source = inverted_nets[source]
+                sources[input_pin] = source
+            number = next(counter)
+            cell = f"{args.prefix}_{number}"
+            output = f"{args.prefix}_net_{number}"
+            cells.append((cell, master))
+            nets.append(output)
+            for input_pin, source in sources.items():
+                connections.append((cell, input_pin, source))
+            connections.append((cell, library.outputs(master)[0], output))
+            remapped.append(f"{net}: {master} over {', '.join(leaves)} for {len(inner)} cells")
+            return output
+        return None
+
+    remapped = []
+
     def realize(net):
         value = changed_value(net)
         ones = value.bit_count()
@@ -1030,6 +1155,11 @@ def main():
                 return candidate
         if net in created:
             return created[net]
+        if remap_masters:
+            found = remap(net)
+            if found:
+                created[net] = found
+                return found
         instance, pin = changed.driver.get(net, (None, None))
         if changed.register_of.get(instance) in new_registers:
             build_register(instance)
@@ -1229,7 +1359,7 @@ def main():
 
     # the registers that keep the layout's clock gate are first sought as that gate with a narrower enable, its old
     # enable joined by an AND gate with one net of the changed netlist, so that their data pins stay as they are
-    def narrower(gate, sinks):
+    def narrower(gate, sinks, replace=False):
         if not small_terms:
             sizes = {net: cone_size(net, 60) for net in changed.driver if changed.driver[net][0] != "port"}
             small_terms.extend(sorted((net for net in sizes if sizes[net] < 60), key=lambda net: (sizes[net], net)))
@@ -1241,7 +1371,7 @@ def main():
                 passed = True
                 for states, old_value, new_value in [(simulation, layout_value, changed_value)] + misses:
                     value = new_value(term) ^ (states.mask if inverted else 0)
-                    load = old_value(enable_net) & value
+                    load = value if replace else old_value(enable_net) & value
                     for net in outer:
                         load &= old_value(net)
                     for register in sinks:
@@ -1258,8 +1388,8 @@ def main():
                 if tried > args.tries:
                     return None
                 literal = reuse_formula.literal("changed", changed, term)
-                load = reuse_formula.gate("and", [reuse_formula.literal("layout", layout, enable_net),
-                                                  -literal if inverted else literal]
+                load = reuse_formula.gate("and", ([] if replace else [reuse_formula.literal("layout", layout, enable_net)])
+                                          + [-literal if inverted else literal]
                                           + [reuse_formula.literal("layout", layout, net) for net in outer])
                 miters = []
                 for register in sinks:
@@ -1284,6 +1414,21 @@ def main():
             continue
         found = narrower(gate, sinks)
         if found is None:
+            # the gate takes a new enable of its own, one net of the changed netlist, when that holds every register
+            # wherever the changed next state does
+            found = narrower(gate, sinks, replace=True)
+            if found is None:
+                continue
+            term, inverted = found
+            instance, pin, net = placed[gate]
+            source = realize(term)
+            if inverted:
+                source = invert(source)
+            joined.append(f"{describe(gate)}: enable {term}{' inverted' if inverted else ''} in place of {net}, for "
+                          f"{len(sinks)} registers whose data pins stay")
+            reconnect.append((gate, instance, pin, net, source))
+            for register in sinks:
+                differing.discard(("register", register, "D"))
             continue
         term, inverted = found
         instance, pin, net = placed[gate]
@@ -1338,8 +1483,17 @@ def main():
             source = realize(after[name][2])
         if source != net and instance == "port" and net in layout.driver \
                 and layout.masters.get(layout.driver[net][0], "").startswith("BUF"):
-            # an output port keeps its net and its buffer, whose input takes the new function
+            # an output port keeps its net and its buffer, whose input takes the new function. with --port-chains it
+            # keeps the whole chain of buffers before it, each the only load of the one before, so that the repeaters
+            # of a long port wire stay and the new function enters at the chain's head
             buffer = layout.driver[net][0]
+            while args.port_chains:
+                head = layout.pins[buffer][library.inputs(layout.masters[buffer])[0]]
+                driver = layout.driver.get(head, ("port", None))[0]
+                if driver == "port" or not layout.masters.get(driver, "").startswith("BUF") \
+                        or len(layout.loads.get(head, [])) != 1:
+                    break
+                buffer = driver
             input_pin = library.inputs(layout.masters[buffer])[0]
             reconnect.append((name, buffer, input_pin, layout.pins[buffer][input_pin], source))
         elif source != net:
@@ -1430,6 +1584,8 @@ def main():
             report.write(f"endpoint {describe(endpoint)} at {instance}/{pin} from {old} to {source}\n")
         for line in joined:
             report.write(f"joined with the old net: {line}\n")
+        for line in remapped:
+            report.write(f"taken by one cell: {line}\n")
         report.write(f"registers under other clock gates with the same next state {len(regrouped)}\n")
         report.write(f"changed registers that keep the layout's clock gate {len(behind_kept_gate)}\n")
         for name in sorted(behind_kept_gate, key=describe):

@@ -43,8 +43,9 @@ proc eco_connect {instance pin name} {
 # an endpoint leaves its old net, whose driver may then be dead
 set endpoints {}
 set left {}
+set old_nets [dict create]
 proc eco_reconnect {instance pin name} {
-    global block touched endpoints left
+    global block touched endpoints left old_nets
     set inst [$block findInst $instance]
     if {$inst eq "NULL"} {
         error "function: no instance $instance"
@@ -61,6 +62,7 @@ proc eco_reconnect {instance pin name} {
         $old setDoNotTouch $kept_net
         dict set touched [$old getName] $old
         lappend left $old
+        dict set old_nets "$instance/$pin" [$old getName]
     }
     set net [find_net $name]
     $iterm connect $net
@@ -134,6 +136,7 @@ proc dead {inst} {
 
 # a metal-only change cannot remove a cell: dead gates stay in place, driving nothing, and are listed
 set removed {}
+set dead_places [dict create]
 if {$metal_only} {
     set dead_kept {}
     foreach net $left {
@@ -158,6 +161,7 @@ while {[llength $left]} {
     set inst [$driver getInst]
     if {![dead $inst]} continue
     lappend removed "[$inst getName] [[$inst getMaster] getName]"
+    dict set dead_places [$net getName] [$inst getLocation]
     foreach iterm [$inst getITerms] {
         set other [$iterm getNet]
         if {$other eq "NULL" || [$other isSpecial]} continue
@@ -391,6 +395,25 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 
+# a new cell that drives an endpoint in place of a removed cell can start where that cell stood, whose pins the removed
+# wires leave free (PIN_REACH_TAKEOVER = 1)
+if {[info exists ::env(PIN_REACH_TAKEOVER)] && $::env(PIN_REACH_TAKEOVER)} {
+    set taken 0
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                if {[dict exists $old_nets $key] && [dict exists $dead_places [dict get $old_nets $key]]} {
+                    $inst setLocation {*}[dict get $dead_places [dict get $old_nets $key]]
+                    incr taken
+                    break
+                }
+            }
+        }
+    }
+    puts "function: $taken new cells start where a removed cell stood"
+}
 if {[llength $new_cells]} {
     place_only $new_names
 }

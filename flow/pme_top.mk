@@ -1,6 +1,6 @@
 export DESIGN := pme_top
 # a functional change on the routed layout adds the constraints of the paths that it makes
-export SDC := $(if $(FUNCTION_START),constraints/pme_top_eco.sdc,constraints/pme_top.sdc)
+export SDC := $(if $(filter 1.4,$(FUNCTION_RELEASE)),constraints/pme_top_1.4.sdc,$(if $(FUNCTION_START),constraints/pme_top_eco.sdc,constraints/pme_top.sdc))
 MACROS := fakeram7_256x256
 PART_VIEWS := $(BUILD)/pme_part/abstract
 BLOCK_LIBS_SS := $(PART_VIEWS)/pme_part_ss.lib
@@ -170,14 +170,26 @@ export ECO_VT_SLACK := 60
 export ECO_ROUNDS := 6
 
 # functional change on the routed layout: names of the cells and nets that it adds
-export FUNCTION_PREFIX := fix
+export FUNCTION_PREFIX := $(if $(filter 1.4,$(FUNCTION_RELEASE)),fix14,fix)
 # the repair of release 1.3 builds its gates of the spares' kinds and puts each onto the nearest free spare of its
 # kind within the plan's reach. the rest are added, among them two registers with an asynchronous clear, which no
 # spare kind has. new complex gates beside the register bridge found no pin access among the held wires there
+# release 1.4 selects the read data of 32 bits, which the spares' kinds would build of six cells a bit, so its gates are
+# library cells and take a spare only of the same kind
 export FUNCTION_METAL_ONLY := 0
 export FUNCTION_SPARES := 1
-export FUNCTION_SPARE_KINDS := 1
+export FUNCTION_SPARE_KINDS := $(if $(filter 1.4,$(FUNCTION_RELEASE)),0,1)
 export FUNCTION_SPARE_REACH := $(CHECK_SPARE_REACH)
+# each of its selects is one cell over the answer, the read data register and the acknowledge, drives its port's chain
+# of buffers, and starts where the removed inverter that drove the chain stood, whose pins the removed wires leave
+# free. placed beside the register bridge's packed flops instead, the selects found no way in among the held wires
+# (run eco-1.4)
+ifeq ($(FUNCTION_RELEASE),1.4)
+export PIN_REACH_TAKEOVER := 1
+export FUNCTION_REMAP_CELLS := INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R \
+	OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
+export FUNCTION_PORT_CHAINS := 1
+endif
 
 # repair after a functional patch, with the margins of the base layout's repair
 # the repair of release 1.3 taps rst_n and the core reset flop near their roots, so its repair buffers them for the

@@ -53,8 +53,9 @@ def main():
                         help="the spare stage's layout, whose spare cells the final layout must keep in place")
     parser.add_argument("--macro-lef", nargs="+", required=True, type=pathlib.Path, help="macro and block LEFs")
     parser.add_argument("--halo", required=True, type=float, help="um kept clear around every macro")
-    parser.add_argument("--used", type=pathlib.Path,
-                        help="spares that a functional change has taken (its spares_used.txt: cell, master, spare, um)")
+    parser.add_argument("--used", type=pathlib.Path, nargs="+", default=[],
+                        help="spares that the functional changes have taken (each one's spares_used.txt: cell, master, "
+                             "spare, um)")
     parser.add_argument("--list", type=pathlib.Path,
                         help="hand-off spare list (TSV), written only when the check passes")
     args = parser.parse_args()
@@ -144,15 +145,17 @@ def main():
 
     # spares that a change has taken carry its nets, and the reach is judged on the free ones
     used = set()
-    if args.used:
-        if not args.used.is_file():
-            fail(f"no {args.used}")
-        for line in args.used.read_text().splitlines():
+    for path in args.used:
+        if not path.is_file():
+            fail(f"no {path}")
+        for line in path.read_text().splitlines():
             fields = line.split()
             if not fields:
                 continue
             if len(fields) != 4 or fields[2] not in spares:
-                fail(f"{args.used}: unparsed line '{line.strip()[:60]}'")
+                fail(f"{path}: unparsed line '{line.strip()[:60]}'")
+            if fields[2] in used:
+                fail(f"{path}: spare {fields[2]} is taken twice")
             used.add(fields[2])
 
     # groups and kinds

@@ -26,9 +26,9 @@ step() {
 step top-sources signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step part-sources signoff run signoff/pme_part.toml --only lock,design --out build/signoff/ci_part
 
-# the release 1.3 sources (the patches of eco/ on a copy) and their bench
-step eco-sources make --no-print-directory eco-sources
-step eco-bench signoff run signoff/pme_top_eco.toml --only design,bench --out build/signoff/ci_top_eco
+# the release 1.4 sources (the patches of eco/ and eco/1.4/ on a copy) and their bench
+step eco-sources make --no-print-directory eco-sources-1.4
+step eco-bench signoff run signoff/pme_top_1.4.toml --only design,bench --out build/signoff/ci_top_1.4
 
 # the partition flow through global placement and stitching, with its checks and its proof
 step part-placed make --no-print-directory ci-check-part
