@@ -19,6 +19,26 @@ pme_part,setup_slack_ns,0.035697
 pme_part,synth_cells,37361
 pme_part,timed_endpoints,56351
 pme_part,wire_length_um,377197
+pme_part_1.4,bench_cycles,25252
+pme_part_1.4,bench_full_end_ns,15343.5
+pme_part_1.4,bench_full_start_ns,9363.8
+pme_part_1.4,bench_idle_end_ns,17161.5
+pme_part_1.4,bench_idle_start_ns,15343.5
+pme_part_1.4,bench_quarter_end_ns,20913.8
+pme_part_1.4,bench_quarter_start_ns,17161.5
+pme_part_1.4,bench_stream_bytes_per_cycle,16
+pme_part_1.4,cell_area_um2,7025.5
+pme_part_1.4,core_area_um2,23828.2
+pme_part_1.4,die_area_um2,24503.7
+pme_part_1.4,excepted_endpoints,0
+pme_part_1.4,exceptions,3
+pme_part_1.4,hold_slack_ns,0.012292
+pme_part_1.4,period_ns,0.909
+pme_part_1.4,power_mw,36.8362
+pme_part_1.4,setup_slack_ns,0.035532
+pme_part_1.4,synth_cells,37381
+pme_part_1.4,timed_endpoints,56351
+pme_part_1.4,wire_length_um,377303
 pme_part_eco,bench_cycles,25252
 pme_part_eco,bench_full_end_ns,15343.5
 pme_part_eco,bench_full_start_ns,9363.8
@@ -60,6 +80,27 @@ pme_top,setup_slack_ns,0.038231
 pme_top,synth_cells,23212
 pme_top,timed_endpoints,33553
 pme_top,wire_length_um,1.07684e+06
+pme_top_1.4,bench_cycles,25252
+pme_top_1.4,bench_full_end_ns,15343.5
+pme_top_1.4,bench_full_start_ns,9363.8
+pme_top_1.4,bench_idle_end_ns,17161.5
+pme_top_1.4,bench_idle_start_ns,15343.5
+pme_top_1.4,bench_quarter_end_ns,20913.8
+pme_top_1.4,bench_quarter_start_ns,17161.5
+pme_top_1.4,bench_stream_bytes_per_cycle,16
+pme_top_1.4,cell_area_um2,4776.58
+pme_top_1.4,core_area_um2,169557
+pme_top_1.4,die_area_um2,171506
+pme_top_1.4,excepted_endpoints,1638
+pme_top_1.4,exceptions,14
+pme_top_1.4,hold_slack_ns,0.009055
+pme_top_1.4,max_delays_ns,15.909
+pme_top_1.4,period_ns,0.909
+pme_top_1.4,power_mw,209.154
+pme_top_1.4,setup_slack_ns,0.038231
+pme_top_1.4,synth_cells,23215
+pme_top_1.4,timed_endpoints,33567
+pme_top_1.4,wire_length_um,1.07865e+06
 pme_top_eco,bench_cycles,25252
 pme_top_eco,bench_full_end_ns,15343.5
 pme_top_eco,bench_full_start_ns,9363.8
