@@ -274,3 +274,13 @@ hazards of the revision 2 change to ``WALKS_CUT``, rows 31 to 36 those of the sp
      - The count numbers the visits of such a run from 1, so the compare with 63 ends the walk at its 63rd visit.
      - bench run ``nodes,walk_visits`` (chains of 62, 63 and 64 such visits, a reporting loop, and a walk that waits
        for the next chunk), and the walker's unit bench with ``+loops``
+   * - 40
+     - A core reset or the BIST hold that begins within the cycle of ``reg_ack`` ends the acknowledge before the host
+       samples it, but the port side's read data register has already taken the answer, so ``reg_rdata`` changes without
+       an acknowledge that the host sees.
+     - medium
+     - The read data register takes the answer at the end of a ``reg_ack`` cycle, and while ``reg_ack`` is high
+       ``reg_rdata`` is read from the core side's answer register, so a cut acknowledge leaves ``reg_rdata`` as it was
+       (design plan, Register bridge).
+     - bench run ``ack_cut`` (a core reset and the BIST hold each started at 26 points around the rise of ``reg_ack``,
+       after an access whose answer differs), with the port rule that ``reg_rdata`` changes only with ``reg_ack``

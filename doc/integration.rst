@@ -267,9 +267,11 @@ The longest chain holds 1,076 flops, so a full load takes 1,076 shift cycles, 10
 Views
 -----
 
-``make handoff`` builds the hand-off views of both levels of release 1.3 from a clean checkout into
-``build/eco/pme_top/handoff`` and ``build/eco/pme_part/handoff``, and ``make handoff RELEASE=1.2`` those of release 1.2 into
-``build/pme_top/handoff`` and ``build/pme_part/handoff``. The partition's folder holds the same eleven files, named
+``make handoff`` builds the hand-off views of both levels of release 1.4 from a clean checkout into
+``build/eco-1.4/pme_top/handoff`` and ``build/eco-1.4/pme_part/handoff``, a link to the partition of release 1.3, which
+release 1.4 keeps. ``make handoff RELEASE=1.3`` writes those of release 1.3 into ``build/eco/pme_top/handoff`` and
+``build/eco/pme_part/handoff``, and ``make handoff RELEASE=1.2`` those of release 1.2 into ``build/pme_top/handoff`` and
+``build/pme_part/handoff``. The partition's folder holds the same eleven files, named
 ``pme_part*``. Its stream is already placed four times inside ``pme_top.gds``, and its other views serve timing and
 extraction through the hierarchy. The views of releases 1.0 and 1.1 are built from their own commits (README).
 
@@ -296,8 +298,10 @@ extraction through the hierarchy. The views of releases 1.0 and 1.1 are built fr
        the timing models and the own checks read the same file.
    * - ``pme_top_func.sdc``, ``pme_top_shift.sdc``, ``pme_top_bist.sdc``
      - Constraints of each mode as written from the final layout with the propagated tree, in ps. The source is
-       ``constraints/pme_top_eco.sdc`` in release 1.3 (``constraints/pme_top.sdc`` with the bounds of the register port's
-       copy of the core reset) and ``constraints/pme_top.sdc`` in release 1.2, with ``SIGNOFF_MODE`` set to the mode.
+       ``constraints/pme_top_1.4.sdc`` in release 1.4 (``constraints/pme_top_eco.sdc`` with the bound of the core clock
+       to ``reg_rdata``), ``constraints/pme_top_eco.sdc`` in release 1.3 (``constraints/pme_top.sdc`` with the bounds of
+       the register port's copy of the core reset) and ``constraints/pme_top.sdc`` in release 1.2, with
+       ``SIGNOFF_MODE`` set to the mode.
    * - ``pme_top_spares.tsv``
      - The top's spare cells, one row each: instance, master, group, kind, x and y of the cell's origin in um,
        orientation, and whether a fix has used it, as placed in ``pme_top.gds`` (``make check-spares`` writes it once the
@@ -344,6 +348,47 @@ inputs change sooner after the partition's clock edge. Flat timing checks these 
 
 Releases
 --------
+
+Release 1.4 mends one fault of release 1.3 at the register port. A core reset or the BIST hold that began within the
+cycle of ``reg_ack`` ended the acknowledge before the host sampled it, while the read data register had already taken the
+answer, so the host saw ``reg_rdata`` change without an acknowledge. The read data register now takes the answer at the
+end of a ``reg_ack`` cycle, and ``reg_rdata`` is read from the core side's answer register while ``reg_ack`` is high
+(design plan, Register bridge). Software sees the same revision.
+
+The mend reached the routed top of release 1.3 as a functional ECO, with the RTL change kept as ``eco/1.4/rtl.patch``;
+the partitions are those of release 1.3. The six clock gates of the read data register take the acknowledge as their
+enable in place of the answer strobe, and each read data bit is selected by one new AOI22, which drives its port's chain
+of buffers in place of the inverter that drove it. Two spare inverters give the acknowledge's level to the gates and to
+the selects. The ECO added the 32 AOI22 cells and three repair buffers, removed 34 released cells and routed 141 nets
+again, with every other wire held (run eco-1.4).
+
+.. list-table:: Views of release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - View
+     - Partition
+     - Top
+   * - LEF
+     - the same files
+     - unchanged, byte for byte
+   * - SDC of each mode
+     - the same files
+     - one bound added: the core clock to ``reg_rdata``, one register-clock period
+   * - GDS, netlist, SPEF
+     - the same files
+     - changed by the ECO's cells and the nets routed again
+   * - Timing models (SS, TT, FF)
+     - the same files
+     - changed: ``reg_rdata`` from the core clock and the resets, and values that the new parasitics move
+   * - Spare list (``*_spares.tsv``)
+     - the same files
+     - two inverters marked used
+   * - Pins, pin order, outline, bumps, power straps
+     - unchanged
+     - unchanged
+
+A chip that integrated release 1.3 takes the top's 1.4 GDS, netlist, SPEF, timing models and SDC files; the partition's
+views, its floorplan and pin assignment stay.
 
 Release 1.3 mends three faults in which releases 1.1 and 1.2 depart from revision 2 of the interface specification. A
 register access that met a core reset or the BIST hold could be acknowledged from before it, so a write could be lost and a
@@ -466,9 +511,9 @@ register bits 29 and 28 (``IDCODE``) took new gates of their own; the rest of th
 Estimates and open items
 ------------------------
 
-Nothing is pending in sign-off (``signoff/pending`` is empty), and every target of the plan is met on release 1.3: a
-partition's mean clock arrival is 245.6 ps at SS against its share of 260 ps (signoff-part-1.3), and the flat insertion
-503.1 ps against 560 ps with 76.7 ps of skew, as in release 1.2, since the ECO adds no sink to the core clock's tree. The
+Nothing is pending in sign-off (``signoff/pending`` is empty), and every target of the plan is met on release 1.4: a
+partition's mean clock arrival is 245.6 ps at SS against its share of 260 ps (signoff-part-1.4), and the flat insertion
+503.1 ps against 560 ps with 76.7 ps of skew, as in release 1.2, since neither ECO adds a sink to the core clock's tree. The
 channels (11.976 um against 12 um) are met with little room. These weaknesses stay listed.
 
 .. list-table::
@@ -485,8 +530,8 @@ channels (11.976 um against 12 um) are met with little room. These weaknesses st
      - They are the router's cures against crosstalk. Sign-off does not analyse noise, and the asynchronous resets run
        across the whole die, so they are kept.
    * - Cells against the specification's estimate
-     - 37,381 a partition and 23,266 at the top after synthesis of the 1.3 RTL, against about 24,000 and 17,000
-     - signoff-part-1.3, signoff-top-1.3
+     - 37,381 a partition and 23,215 at the top after synthesis of the 1.4 RTL, against about 24,000 and 17,000
+     - signoff-part-1.4, signoff-top-1.4
      - The hit pool depth is already 4, the lowest accepted value (design plan, Sizes).
    * - Typical-only SRAM views
      - every timing and power figure in these notes, and the static drop that rests on the power, with a 10% derate on
@@ -494,14 +539,15 @@ channels (11.976 um against 12 um) are met with little room. These weaknesses st
      - every run
      - The kit gives its SRAMs a typical view only, so these figures are estimates.
    * - Spare output pins
-     - routed only where a fix used them: two inverters in each partition in release 1.3, and three in the trial of
-       spares-1.2
-     - spares-1.2, eco-1.3
+     - routed only where a fix used them: two inverters in each partition in release 1.3, two at the top in release 1.4,
+       and three in the trial of spares-1.2
+     - spares-1.2, eco-1.3, eco-1.4
      - A fix routes them when it uses them; the others' access is not tested before.
    * - Spares at the top
      - one spare of most kinds in each of the 22 groups; taking any would leave registers beyond the plan's reach of a
-       free spare of that kind, so release 1.3 added its 26 top cells in free sites
-     - eco-1.3
+       free spare of that kind, so release 1.3 added its 26 top cells in free sites, and release 1.4 could take only two
+       inverters for its 34 cells
+     - eco-1.3, eco-1.4
      - The groups are as many as the top's reach needs. A top fix adds cells, with its nets routed around the held wires.
    * - Metal-only change in a partition
      - built of spare kinds alone, release 1.3's partition change missed setup by 14.7 ps and left likely registers 28.6
@@ -510,23 +556,33 @@ channels (11.976 um against 12 um) are met with little room. These weaknesses st
      - A compound gate built of two-input spares is slower and takes more spares than a cell of its own.
    * - The top's hold at FF
      - +9.0 ps in the flat check, above the 5 ps that the repair keeps, with little room
-     - eco-1.3
-     - It is the release 1.2 figure; the ECO changed no path near it.
+     - eco-1.3, eco-1.4
+     - It is the release 1.2 figure; neither ECO changed a path near it.
    * - BIST results at a run's start
      - done and failed are cleared in the same core cycle when a run starts and cross into ``tck`` on separate
        synchronizers, so a capture of ``MBIST_STATUS`` in that cycle could read done with failed cleared, the previous
        run's done without its failure
      - found by reading the RTL
      - No test covers it. A host that polls ``MBIST_STATUS`` only after the time a run takes is not affected.
+   * - BIST hold starts in the bench's ``ack_cut``
+     - the hold begins only on a core clock edge, so its 26 starts fall on about six places in the 5 ns cycle of
+       ``reg_ack``, and they are aimed from the RTL's delay between the TAP's Update-DR and the hold; at slower core
+       clocks fewer land inside (19 of 52 at 4 ns)
+     - found by a probe of the bench
+     - The test fails only when no start lands inside. The start of the hold is not seen at the ports, so an
+       acknowledge taken in the one or two core cycles before ``s_axis_tready`` falls would be counted as after the hold.
    * - Reference model at the end of a chunk
      - the model follows links that do not depend on the byte at ``p`` even where that byte has not arrived, while the
        RTL waits for it; a walk that ends a chunk at such a link then differs
      - found by a bench probe
      - The specification reads the byte at ``p`` for every step, as the RTL does; no bench test reaches the case.
 
+Release 1.4's figures come from the working build, whose whole runs signoff-part-1.4 (commit 11d99fe) and
+signoff-top-1.4 (commit fd18e31) passed and recorded them in ``runs/signoff.csv`` (``runs/eco-1.4.rst``). The clean release run of commit fd4d60f (release-1.4-2) is not recorded here yet.
+
 Release 1.3's figures come from the working build of commit bb0802e, whose whole runs signoff-part-1.3 and
-signoff-top-1.3 passed and recorded them in ``runs/signoff.csv`` (``runs/eco-1.3.rst``); a clean release run of 1.3 on an
-empty build has not run yet.
+signoff-top-1.3 passed and recorded them in ``runs/signoff.csv`` (``runs/eco-1.3.rst``); no clean release run of 1.3 was
+made, and the 1.4 release runs rebuilt its layouts on the way.
 
 Release 1.2 is commit afee17c, signed off by run release-1.2-3: a clean clone built and judged by ``make signoff
 SIGNOFF_FLAGS="--release -j 14"``, with SIGNOFF PASS at both levels and every own check passing, and the same GDS, DEF and

@@ -1,5 +1,5 @@
 release-1.4: a clean build of commit 11d99fe, stopped by sign-off's record rule
-==============================================================================
+===============================================================================
 
 Commit 11d99fe was cloned into an empty folder and built and judged by ``make signoff SIGNOFF_FLAGS="--release --record
 -j 14"``. The build of the 1.2 layouts, the 1.3 ECO of both levels, the 1.4 ECO of the top and the hand-off views took

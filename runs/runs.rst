@@ -535,6 +535,56 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 23,266 after synthesis
      - drop 1.08%, power 209.2 mW
      - ``eco-1.3.rst``
+   * - eco-1.4
+     - 263e14d
+     - ``pme_top`` 1.4
+     - functional ECO of ``eco/1.4/rtl.patch`` on the 1.3 top (32 AOI22 added, 2 inverters on spares, 3 repair buffers,
+       34 removed), proved equal to the changed RTL's synthesis; six trials before it left (``eco-1.4.rst``)
+     - +37.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 39,746 placed with spares
+     - 4,777
+     - ``eco-1.4.rst``
+   * - signoff-part-1.4
+     - 11d99fe
+     - ``pme_part`` 1.4
+     - whole sign-off run of ``pme_part_1.4`` with ``--record``, passed (29 checks); the 1.3 partition in the 1.4 bench
+     - +35.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 37,381 after synthesis
+     - drop 0.19%, clock latency 245.6 ps
+     - ``eco-1.4.rst``
+   * - signoff-top-1.4
+     - fd18e31
+     - ``pme_top`` 1.4
+     - whole sign-off run of ``pme_top_1.4`` with ``--record``, passed (30 checks)
+     - +38.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 23,215 after synthesis
+     - drop 1.08%, power 209.2 mW
+     - ``eco-1.4.rst``
+   * - release-1.4
+     - 11d99fe
+     - both, 1.4
+     - clean ``make signoff SIGNOFF_FLAGS="--release --record -j 14"``: sign-off ran no check (a release run cannot
+       write the record); every own check passed; status 2
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 45,611 / 39,746 placed with spares
+     - GDS equal the working build's
+     - ``release-1.4.rst``
 
 RTL freeze
 ----------
@@ -557,3 +607,7 @@ themselves stay in commit 7f9e7f7, with release 1.1.
 Release 1.3 leaves ``rtl/`` as frozen at commit 70853c9. Its three mends (a register access that meets a core reset or
 the BIST hold, a core reset during a BIST run, and the walker's 63-visit limit) are ``eco/rtl.patch`` on a copy, for
 failing tests of the bench (design review rows 37 to 39), and reach the layouts as the functional ECO of run eco-1.3.
+
+Release 1.4 leaves ``rtl/`` as frozen at commit 70853c9 too. Its mend (the read data held through an acknowledge that a
+core reset or the BIST hold cuts) is ``eco/1.4/rtl.patch`` on a copy of the 1.3 sources, for a failing test of the bench
+(design review row 40), and reaches the routed 1.3 top as the functional ECO of run eco-1.4.
