@@ -578,7 +578,11 @@ channels (11.976 um against 12 um) are met with little room. These weaknesses st
      - The specification reads the byte at ``p`` for every step, as the RTL does; no bench test reaches the case.
 
 Release 1.4's figures come from the working build, whose whole runs signoff-part-1.4 (commit 11d99fe) and
-signoff-top-1.4 (commit fd18e31) passed and recorded them in ``runs/signoff.csv`` (``runs/eco-1.4.rst``). The clean release run of commit fd4d60f (release-1.4-2) is not recorded here yet.
+signoff-top-1.4 (commit fd18e31) passed and recorded them in ``runs/signoff.csv`` (``runs/eco-1.4.rst``). Run release-1.4-2 cloned commit fd4d60f, which carries those rows, into an empty folder and built it
+with ``make signoff SIGNOFF_FLAGS="--release -j 14"``: SIGNOFF PASS at both levels, with the record check passing, and
+every own check passed. Its GDS, DEF, netlists and hand-off views equal the working build's byte for byte, save the date
+line of each SPEF (``runs/release-1.4-2.rst``). An earlier clean run of commit 11d99fe asked sign-off to write the
+record, which a release run may not (``runs/release-1.4.rst``).
 
 Release 1.3's figures come from the working build of commit bb0802e, whose whole runs signoff-part-1.3 and
 signoff-top-1.3 passed and recorded them in ``runs/signoff.csv`` (``runs/eco-1.3.rst``); no clean release run of 1.3 was

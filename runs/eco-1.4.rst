@@ -40,8 +40,11 @@ run ``+test=resets,access_resets,access_bist,ack_cut``, since sign-off allows tw
    check     the sweep moved 14 ns early: all 104 starts land before reg_ack, and the test fails with
              "no core reset began inside the cycle of reg_ack"
 
-These runs used a scratch simulation of the patched trees; sign-off's bench ran the twelve runs of
-``designs/pme_top_1.4.json`` (below).
+These runs used a scratch simulation of the patched trees. Under the simulator that sign-off uses, the run
+``+test=resets,access_resets,access_bist,ack_cut`` of the 1.4 bench on the 1.3 RTL (``signoff run ... --only bench`` on a
+scratch copy of the configuration) fails with 174 checks, the first in ``access_resets`` from the restored rule
+(``reg_rdata changed from 00000000 to bb1e59a6 without reg_ack``); on the 1.4 RTL sign-off's bench passes all twelve runs
+of ``designs/pme_top_1.4.json`` (below).
 
 The ECO
 -------
@@ -169,3 +172,22 @@ commit 11d99fe (``--only``) failed its slack check, since the modes still read t
 
 CI (``.ci/run`` with an empty ``HOME``) on a clone of commit fd18e31 passed 9 of 9 steps, the release 1.4 sources' bench
 among them, in 909 s while the top's sign-off run shared the machine.
+
+Own checks
+----------
+
+``make own-checks`` ran in run release-1.4-2, whose clean build equals this working build byte for byte, and every check
+passed: flat setup +35.2 ps at SS and hold +9.0 ps at FF with the 1.4 top constraints, the clock insertion and skew of
+release 1.2, two spares used at the top and in each partition, scan, gating, SLVT, the TAP and BIST netlists, the
+four-state resets and idle enables on the 1.4 RTL, power and drop (``runs/release-1.4-2.rst``).
+
+Not done and weaknesses
+-----------------------
+
+- The stage built the acknowledge's complement twice, once for the six gates and once for the 32 selects, so two spare
+  inverters carry the same function. It splits the 38 loads, and was left as it is.
+- The bench's BIST-hold starts fall on about six places in the cycle of ``reg_ack``, since the hold begins on a core clock
+  edge, and an acknowledge taken just before ``s_axis_tready`` falls would be counted as after the hold (integration
+  notes, open items).
+- The walker's unit bench under the four-state simulator and the mutant survivors (3 of 30 and 1 of 20 control at the
+  top, 3 and 1 in the partition) stay listed misses, as in release 1.3.

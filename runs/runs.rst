@@ -585,6 +585,19 @@ extraction of the routed layout. Overflow and DRC are given once global and deta
      - 45,611 / 39,746 placed with spares
      - GDS equal the working build's
      - ``release-1.4.rst``
+   * - release-1.4-2
+     - fd4d60f
+     - both, 1.4
+     - clean ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on an empty build, SIGNOFF PASS at both levels (29 and 30
+       checks) and every own check passed; status 0; 1 h 14 min
+     - +35.5 / +38.2
+     - 0
+     - +12.3 / +9.1
+     - 0
+     - 0
+     - 45,611 / 39,746 placed with spares
+     - GDS, DEF and views equal the working build's (eco-1.4)
+     - ``release-1.4-2.rst``
 
 RTL freeze
 ----------
